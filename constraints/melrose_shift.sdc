@@ -44,3 +44,15 @@ set_input_delay {*}$core_clock -max 10.0 $test_controls
 set_input_delay {*}$core_clock -min 0.0 $test_controls
 set_input_delay {*}$apb_clock -max 10.0 -add_delay $test_controls
 set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_controls
+
+# CLOCK CROSSINGS
+# No chain crosses between the clocks, and in shift every register takes
+# its scan input, so the functional crossings carry nothing. They keep the
+# functional mode's bound and, as there, no hold check.
+set_max_delay 8.194 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# As above, clk to pclk.
+set_max_delay 8.194 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No register captures its functional input in shift, so a crossing has no hold relation.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# As above, clk to pclk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -49,6 +49,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/gate_clone.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # TIMING REPAIR
@@ -68,7 +69,7 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export SRAM_CLOCK_OFFSET = 0.8
+export SRAM_CLOCK_OFFSET = 0.7
 
 # The port budgets follow the tree, so timing is repaired in POST_CTS_TCL
 # after the SDC is read again. ORFS unsets SDC_FILE before that hook.
@@ -79,7 +80,6 @@ export MELROSE_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-export MELROSE_LAYER_ADJUSTMENT = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The platform list also holds decap cells, which the fill step must not

@@ -70,18 +70,37 @@ set root_x [expr {$root_x / [llength [load_pins $tap_net]]}]
 set root_y [expr {$root_y / [llength [load_pins $tap_net]]}]
 puts "SRAM branch tapped from [$tap_net getName] at ([expr {$root_x / $dbu}], [expr {$root_y / $dbu}])"
 
-# PATHS
-# Each path runs across at the root's height, then up or down to the pin.
+# ROOT
+# The root drives one splitter for each group of up to eight pins, taken
+# from west to east, to stay within the fanout limit of 8.
 set root_net [new_net clk_sram_root]
 new_buffer clk_sram_root sg13g2_buf_16 $root_x $root_y $tap_net $root_net
-set index 0
+set keyed {}
 foreach pin [$sram_net getITerms] {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lappend keyed [list $pin_x $pin]
+}
+set pins {}
+foreach entry [lsort -integer -index 0 $keyed] {
+  lappend pins [lindex $entry 1]
+}
+set splits [expr {([llength $pins] + 7) / 8}]
+set per_split [expr {([llength $pins] + $splits - 1) / $splits}]
+for {set split 0} {$split < $splits} {incr split} {
+  set split_net($split) [new_net clk_sram_split_$split]
+  new_buffer clk_sram_split_$split sg13g2_buf_16 $root_x $root_y $root_net $split_net($split)
+}
+
+# PATHS
+# Each path runs across at the root's height, then up or down to the pin.
+set index 0
+foreach pin $pins {
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
   set leaf_y [expr {[$macro getOrient] eq "MX" ? $pin_y + $leaf_gap : $pin_y - $leaf_gap}]
   set across [expr {abs($pin_x - $root_x)}]
   set length [expr {$across + abs($leaf_y - $root_y)}]
-  set net $root_net
+  set net $split_net([expr {$index / $per_split}])
   set head ""
   for {set hop 0} {($hop + 1) * $repeater_step < $length} {incr hop} {
     set distance [expr {($hop + 1) * $repeater_step}]
