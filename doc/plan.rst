@@ -518,9 +518,14 @@ closer pair.
   by ``scan_en``. There are six stage gates and the write gates of both
   register files. Each register file entry is gated in four byte groups of 8
   flip-flops.
-- The Liberty fanout limit of 8 binds clock nets too. Each gate therefore
-  drives at most 8 sinks or a buffered subtree that the tree builder makes
-  under it, and the gate is placed at its register group.
+- The Liberty fanout limit of 8 binds clock nets too. The register file
+  gates drive 8 flip-flops each. A stage gate drives up to 224 registers
+  spread over the core, so after global placement it is cloned, one copy for
+  each group of up to 8 nearby registers, placed at the group's centre. The
+  copies share the clock, enable and scan enable. This keeps each gate's
+  enable timed against a clock only one gate and one buffer ahead of its
+  registers, where a single gate with a five-level subtree lost about
+  1.5 ns (run r04).
 - Clock-pin slew stays within 150 ps at typical. We measure it ourselves on
   the final layout at every corner and mode, on every pin of the tree.
 - The 14 SRAM clock pins hang on a dedicated branch targeted 0.7 to 0.9 ns

@@ -49,7 +49,6 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/gate_clone.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # TIMING REPAIR

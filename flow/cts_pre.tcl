@@ -14,3 +14,13 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "SRAM clock pins moved to clk_sram: $moved"
+
+# STAGE CLOCK GATES
+# Cloned here and not before placement repair, because the placed timing is
+# judged with ideal clocks and the copies' enable nets would count against
+# it unrepaired. The enable nets are buffered before the tree is built.
+source [file join [file dirname [info script]] gate_clone.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+detailed_placement

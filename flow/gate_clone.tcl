@@ -5,7 +5,7 @@
 # is cloned here, one copy for each group of up to eight registers found by
 # splitting them in half along the longer side until a group is small
 # enough. Every copy takes the same clock, enable and scan enable, and is
-# placed at its group's centre. The resizer then buffers the enable nets.
+# placed at its group's centre.
 set block [ord::get_db_block]
 set group_size 8
 
