@@ -53,7 +53,8 @@ $(addprefix gds-,$(REVISIONS)): gds-%:
 
 # CLOCK TREE FIGURES
 # After the tree from the CTS database, and after routing from the final
-# database with its extracted parasitics.
+# database with its extracted parasitics. The SRAM pin timing (code RAM
+# redirect path, hold at every SRAM input) goes to a report of its own.
 $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 	if [ -f $(call results,$*)/6_final.odb ]; then \
 	  db=$(call results,$*)/6_final.odb; spef=$(call results,$*)/6_final.spef; report=6_final_clock.rpt; \
@@ -62,7 +63,7 @@ $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 	fi; \
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	  CLOCK_DB=$$db CLOCK_SPEF=$$spef CLOCK_REPORT=$(call reports,$*)/$$report MELROSE_SCAN_FREE=0 >/dev/null && \
-	  cat $(call reports,$*)/$$report && grep "setup WNS" $(call logs,$*)/clock_report.log
+	  cat $(call reports,$*)/$$report && grep "setup WNS\|^code RAM\|^SRAM inputs" $(call logs,$*)/clock_report.log
 
 # HAND-OFF VIEWS
 views_dir = $(BUILD_DIR)/$(1)/views
