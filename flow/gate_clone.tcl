@@ -1,41 +1,66 @@
 # CLOCK GATE CLONES
 # A stage gate drives registers spread over much of the core, so the tree
 # below it was five levels deep and its enable met the gate about 1.5 ns
-# ahead of the registers' clock. Each gate with more than eight registers
-# is cloned here, one copy for each group of up to eight registers found by
-# splitting them in half along the longer side until a group is small
-# enough. Every copy takes the same clock, enable and scan enable, and is
-# placed at its group's centre.
+# ahead of the registers' clock. Each gate is cloned here, one copy for
+# each group of up to eight registers within 200 um (width plus height),
+# which also splits the register file bytes that spread over 300 um. Every
+# copy takes the same clock, enable and scan enable, and is placed at its
+# group's centre.
 set block [ord::get_db_block]
 set group_size 8
+set ::clone_min_gap [expr {10 * [$block getDbUnitsPerMicron]}]
+set ::clone_max_span [expr {200 * [$block getDbUnitsPerMicron]}]
 
+# Splits the sinks at the widest gap along either side, so that a group
+# never straddles a macro row or a channel. Where no gap is wider than
+# 10 um, the split is at the median of the longer side.
 proc split_groups {sinks group_size} {
   set count [llength $sinks]
-  if {$count <= $group_size} {
+  set span 0
+  foreach axis {1 2} {
+    set positions {}
+    foreach sink $sinks {
+      lappend positions [lindex [$sink getAvgXY] $axis]
+    }
+    set span [expr {$span + [tcl::mathfunc::max {*}$positions] - [tcl::mathfunc::min {*}$positions]}]
+  }
+  if {$count == 1 || ($count <= $group_size && $span <= $::clone_max_span)} {
     return [list $sinks]
   }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
+  set best_gap -1
+  foreach axis {1 2} {
+    set keyed {}
+    foreach sink $sinks {
+      set position [$sink getAvgXY]
+      lappend keyed [list [lindex $position $axis] $sink]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set extent [expr {[lindex $keyed end 0] - [lindex $keyed 0 0]}]
+    set split [expr {$count / 2}]
+    set gap 0
+    for {set index 1} {$index < $count} {incr index} {
+      set step [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+      if {$step > $gap} {
+        set gap $step
+        set split $index
+      }
+    }
+    if {$gap < $::clone_min_gap} {
+      set split [expr {$count / 2}]
+      set gap [expr {$extent / 1000}]
+    }
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best_split $split
+      set best_order {}
+      foreach entry $keyed {
+        lappend best_order [lindex $entry 1]
+      }
+    }
   }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed {}
-  foreach sink $sinks x $xs y $ys {
-    lappend keyed [list [expr {$width >= $height ? $x : $y}] $sink]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend ordered [lindex $entry 1]
-  }
-  set groups [expr {($count + $group_size - 1) / $group_size}]
-  set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
   return [concat \
-    [split_groups [lrange $ordered 0 [expr {$first - 1}]] $group_size] \
-    [split_groups [lrange $ordered $first end] $group_size]]
+    [split_groups [lrange $best_order 0 [expr {$best_split - 1}]] $group_size] \
+    [split_groups [lrange $best_order $best_split end] $group_size]]
 }
 
 set clones 0
@@ -46,9 +71,8 @@ foreach gate [$block getInsts] {
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  if {[llength $sinks] <= $group_size} continue
-
   set groups [split_groups $sinks $group_size]
+  if {[llength $groups] == 1} continue
   set index 0
   foreach group $groups {
     if {$index == 0} {
