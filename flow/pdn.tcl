@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # stacks. They form a grid of their own because, parallel to the rails in
 # the rail grid, they leave those stacks unrepairable (PDN-0179).
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 13.12 -pitch 30.24 -offset 4.67
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing 13.12 -pitch 30.24 -offset 5.67
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM PINS
