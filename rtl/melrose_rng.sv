@@ -36,7 +36,7 @@ module melrose_rng (
   // following cycle, so an all-zero result can be refused as a whole.
   logic              seeding;           // ent_ready is high
   logic [3:0]        word_index;        // 0 to 11, generator and word
-  logic [3:0][31:0]  words;
+  logic [3:0][31:0]  words;             // new state once the fourth word is in
   logic              apply;
   logic [1:0]        apply_generator;
   logic              booting;           // first seed since reset
@@ -47,8 +47,10 @@ module melrose_rng (
   // GENERATORS
   logic [2:0][127:0] state;
   logic [2:0][127:0] stepped;
+  logic [127:0]      ahead;
   logic [127:0]      candidate;
   logic              candidate_zero;
+  logic              refuse;            // candidate held in words is zero
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
@@ -56,7 +58,11 @@ module melrose_rng (
     end
   end
 
-  assign candidate = (booting ? 128'd0 : stepped[apply_generator]) ^ words;
+  // The candidate is formed and checked for zero as the fourth word is taken,
+  // from the state two steps ahead, to keep the 128-bit check out of the state
+  // update. This holds because no apply can fall in the cycle of a fourth word.
+  assign ahead = xorshift(stepped[word_index[3:2]]);
+  assign candidate = (booting ? 128'd0 : ahead) ^ {ent_data, words[2], words[1], words[0]};
   assign candidate_zero = candidate == 128'd0;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -64,8 +70,8 @@ module melrose_rng (
       state <= START;
     end else begin
       for (int g = 0; g < 3; g++) begin
-        if (apply && apply_generator == g[1:0] && !candidate_zero) begin
-          state[g] <= candidate;
+        if (apply && apply_generator == g[1:0] && !refuse) begin
+          state[g] <= words;
         end else begin
           state[g] <= stepped[g];
         end
@@ -94,6 +100,7 @@ module melrose_rng (
       words <= '0;
       apply <= 1'b0;
       apply_generator <= '0;
+      refuse <= 1'b0;
       interval_count <= '0;
       wait_count <= '0;
       alarm_starve <= 1'b0;
@@ -101,13 +108,19 @@ module melrose_rng (
     end else begin
       apply <= 1'b0;
       alarm_starve <= timed_out;
-      alarm_zero <= apply && candidate_zero;
+      alarm_zero <= apply && refuse;
+
+      // Loaded in every cycle to keep ent_valid out of the zero check. Only
+      // the value from the cycle of a fourth word is used, at the apply after it.
+      refuse <= candidate_zero;
 
       if (take) begin
-        words[word_index[1:0]] <= ent_data;
         if (word_index[1:0] == 2'd3) begin
+          words <= candidate;
           apply <= 1'b1;
           apply_generator <= word_index[3:2];
+        end else begin
+          words[word_index[1:0]] <= ent_data;
         end
         if (word_index == 4'd11) begin
           word_index <= '0;
