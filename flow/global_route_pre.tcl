@@ -12,13 +12,13 @@ foreach net [[ord::get_db_block] getNets] {
 # Detailed route did not converge with 5% held back on every layer. Global
 # route had packed Metal2 and Metal3 and left Metal4 at 9%, so the router
 # could not reach pins through them. Metal2 and Metal3 now hold back 60%
-# and 40% for pin access, which moves long wires up. Metal5 is the
-# only horizontal layer across the SRAM rows and stays at 5%. On the r04
-# placement, 0.5 on Metal3 overflowed by 73 GCells in the band east of the
-# fetch channel. Set here and not in FASTROUTE_TCL, which the placer reads
-# too.
+# and 35% for pin access, which moves long wires up. Metal5 is the
+# only horizontal layer across the SRAM rows and stays at 5%. With 0.4 on
+# Metal3, one GCell overflowed on both revisions (r05), at the mouth of the
+# channel between the third and fourth macros of row A, so Metal3 keeps
+# 35%. Set here and not in FASTROUTE_TCL, which the placer reads too.
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
