@@ -635,8 +635,10 @@ logic.
 - The data row faces down into the load-store band, under the AHB band.
 - The key RAMs sit at the two bottom corners of the core band, above
   ``code_b0`` and ``code_b3``, in MX with their pins up into the core band and
-  their pinless edges against the pinless top edge of row B. At the top
-  corners they would sit under the pin edges of ``data0`` and ``data3``.
+  their pinless edges facing the pinless top edge of row B, 5.22 um
+  above it. On the first row the two macros' wells were 1.44 um
+  apart, under the kit's 1.8 um (NW.b1). At the top corners they would sit
+  under the pin edges of ``data0`` and ``data3``.
 - Channels between the macros of a row are 38.4 um. Each holds about 80
   vertical tracks on Metal2 and as many on Metal4 at the 0.48 um pitch, so the
   three channels of row B give about 480 tracks for about 220 routes, most of

@@ -3,7 +3,9 @@
 # the fetch channel, and row B faces it from above. Column k of both rows
 # holds slot k. The data row hangs under the AHB band with its pins down into
 # the load-store band, and the key RAMs stand on the outer macros of row B,
-# pins up, so that no pin edge faces a pinless one.
+# pins up, so that no pin edge faces a pinless one. A key RAM placed on the
+# first row above its neighbour left the two wells 1.44 um apart, under the
+# kit's 1.8 um (NW.b1), so it starts a row higher.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -17,6 +19,7 @@ set site_width 0.48
 set macro_channel 38.0                 ;# between macros of one row
 set fetch_channel 100.0                ;# between the pin edges of rows A and B
 set north_band 90.0                    ;# AHB logic above the data row
+set nwell_gap 1.8                      ;# NW.b1, between the wells of stacked macros
 
 source [file join [file dirname [info script]] macro_names.tcl]
 
@@ -64,7 +67,7 @@ for {set column 0} {$column < 4} {incr column} {
 # ROW HEIGHTS
 set row_a_y $core_bottom
 set row_b_y [snap [expr {$row_a_y + $large_height + $fetch_channel}] $core_bottom $row_height up]
-set key_y [snap [expr {$row_b_y + $large_height}] $core_bottom $row_height up]
+set key_y [snap [expr {$row_b_y + $large_height + $nwell_gap}] $core_bottom $row_height up]
 set data_y [snap [expr {$core_top - $north_band - $large_height}] $core_bottom $row_height down]
 
 # PLACEMENT
