@@ -79,10 +79,6 @@ export MELROSE_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-# Global route may end with a few dozen GCells over capacity (68 on the final
-# revision in r06, at the side channels under the data row), which detailed
-# route resolves. Without the flag it stops instead.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The platform list also holds decap cells, which the fill step must not

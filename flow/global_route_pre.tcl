@@ -11,14 +11,16 @@ foreach net [[ord::get_db_block] getNets] {
 # ROUTING RESOURCES
 # Detailed route did not converge with 5% held back on every layer. Global
 # route had packed Metal2 and Metal3 and left Metal4 at 9%, so the router
-# could not reach pins through them. Metal2 and Metal3 now hold back 60%
-# and 35% for pin access, which moves long wires up. Metal5 is the
+# could not reach pins through them. Metal2 and Metal3 now hold back 55%
+# and 30% for pin access, which moves long wires up. Metal5 is the
 # only horizontal layer across the SRAM rows and stays at 5%. With 0.4 on
-# Metal3, one GCell overflowed on both revisions (r05), at the mouth of the
-# channel between the third and fourth macros of row A, so Metal3 keeps
-# 35%. Set here and not in FASTROUTE_TCL, which the placer reads too.
-set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.35
+# Metal3, one GCell overflowed on both revisions (r05). With 0.6 and 0.35,
+# the final revision of r06 overflowed by 68 GCells at the side channels
+# under the data row and in the fetch channel, and the incremental global
+# route after repair then ran for over half an hour without ending. Set
+# here and not in FASTROUTE_TCL, which the placer reads too.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
