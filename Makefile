@@ -12,8 +12,12 @@ rtl_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; pri
   designs/$(1).json))
 
 # ORFS
+# The flow ends with the post-route repair, which writes the variant eco.
+# Views, reports and sign-off read that variant.
+VARIANT ?= eco
 work_home = $(BUILD_DIR)/$(1)
 results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/base
+final = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(VARIANT)
 reports = $(call work_home,$(1))/reports/ihp-sg13g2/$(1)/base
 logs = $(call work_home,$(1))/logs/ihp-sg13g2/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -25,7 +29,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 help:
 	@echo "make synth-REVISION | floorplan-REVISION | place-REVISION | cts-REVISION | grt-REVISION | route-REVISION"
-	@echo "     gds-REVISION | views-REVISION | clock-report-REVISION | signoff-REVISION | image-REVISION"
+	@echo "     gds-REVISION | eco-REVISION | views-REVISION | clock-report-REVISION | signoff-REVISION | image-REVISION"
 	@echo "     early-REVISION | ci-place | signoff"
 	@echo "REVISION: $(REVISIONS)"
 
@@ -56,8 +60,8 @@ $(addprefix gds-,$(REVISIONS)): gds-%:
 # database with its extracted parasitics. The SRAM pin timing (code RAM
 # redirect path, hold at every SRAM input) goes to a report of its own.
 $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
-	if [ -f $(call results,$*)/6_final.odb ]; then \
-	  db=$(call results,$*)/6_final.odb; spef=$(call results,$*)/6_final.spef; report=6_final_clock.rpt; \
+	if [ -f $(call final,$*)/6_final.odb ]; then \
+	  db=$(call final,$*)/6_final.odb; spef=$(call final,$*)/6_final.spef; report=6_final_clock.rpt; \
 	else \
 	  db=$(call results,$*)/4_cts.odb; spef=; report=4_cts_clock.rpt; \
 	fi; \
@@ -67,19 +71,32 @@ $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 
 # HAND-OFF VIEWS
 views_dir = $(BUILD_DIR)/$(1)/views
-$(addprefix views-,$(REVISIONS)): views-%: gds-%
+$(addprefix views-,$(REVISIONS)): views-%:
 	mkdir -p $(call views_dir,$*)
-	cp $(call results,$*)/6_final.gds $(call views_dir,$*)/melrose.gds
-	cp $(call results,$*)/6_final.v $(call views_dir,$*)/melrose.v
-	cp $(call results,$*)/6_final.spef $(call views_dir,$*)/melrose.spef
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
+	cp $(call final,$*)/6_final.gds $(call views_dir,$*)/melrose.gds
+	cp $(call final,$*)/6_final.v $(call views_dir,$*)/melrose.v
+	cp $(call final,$*)/6_final.spef $(call views_dir,$*)/melrose.spef
+	$(call orfs,$*) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 	  VIEWS_DIR=$(call views_dir,$*) >/dev/null
 	for view in func:slow func:typ func:fast shift:slow; do \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} \
+	  $(call orfs,$*) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} \
 	    VIEWS_DIR=$(call views_dir,$*) VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} MELROSE_SCAN_FREE=0 \
 	    MELROSE_VIEWS=1 >/dev/null || exit 1; \
 	done
 	ls -l $(call views_dir,$*)
+
+# POST-ROUTE REPAIR
+# One repair round on the routed database, written as the flow variant eco
+# and finished by the stock final steps. The base results stay as they are.
+# It starts from 6_final.odb because 6_final.spef was extracted from exactly
+# that database.
+eco_results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/eco
+.PHONY: $(addprefix eco-,$(REVISIONS))
+$(addprefix eco-,$(REVISIONS)): eco-%: gds-%
+	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_DB=$(call results,$*)/6_final.odb ECO_SPEF=$(call results,$*)/6_final.spef
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # SUPPLY FEED POINTS
 # Prints the [power] sources of the sign-off configuration for the current
@@ -98,12 +115,12 @@ $(addprefix power-sources-,$(REVISIONS)): power-sources-%:
 # and then every script in SIGNOFF_SCRIPTS, and fails if any of them does.
 SIGNOFF_SCRIPTS ?=
 $(addprefix signoff-,$(REVISIONS)): signoff-%:
-	signoff run signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
+	signoff run signoff/$*.toml -D build=$(BUILD_DIR) -D variant=$(VARIANT) --out $(BUILD_DIR)/signoff/$*
 
 signoff:
 	status=0; \
 	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory views-$$revision clock-report-$$revision || status=1; \
+	  $(MAKE) --no-print-directory eco-$$revision views-$$revision clock-report-$$revision || status=1; \
 	done; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \

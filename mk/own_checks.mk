@@ -9,18 +9,18 @@ OWN_CHECKS = $(foreach check,scan-shift x-check layout-check,$(addprefix $(check
 .PHONY: own-checks $(OWN_CHECKS)
 
 $(addprefix scan-shift-,$(REVISIONS)): scan-shift-%:
-	$(PYTHON) scripts/scan_shift.py --odb $(call results,$*)/$(OWN_STAGE).odb --out $(OWN_DIR)/scan_$* --threads 2
+	$(PYTHON) scripts/scan_shift.py --odb $(call final,$*)/$(OWN_STAGE).odb --out $(OWN_DIR)/scan_$* --threads 2
 
 $(addprefix x-check-,$(REVISIONS)): x-check-%:
 	$(PYTHON) scripts/x_check.py --design designs/$*.json --root $(RTL_ROOT) --out $(OWN_DIR)/x_$*
 
 $(addprefix layout-check-,$(REVISIONS)): layout-check-%:
-	$(PYTHON) scripts/check_layout.py --odb $(call results,$*)/$(OWN_STAGE).odb --config flow/$*/config.mk \
-	  --stage $(if $(filter 5_% 6_%,$(OWN_STAGE)),routed,placed) $(if $(filter 6_final,$(OWN_STAGE)),--gds $(call results,$*)/6_final.gds)
+	$(PYTHON) scripts/check_layout.py --odb $(call final,$*)/$(OWN_STAGE).odb --config flow/$*/config.mk \
+	  --stage $(if $(filter 5_% 6_%,$(OWN_STAGE)),routed,placed) $(if $(filter 6_final,$(OWN_STAGE)),--gds $(call final,$*)/6_final.gds)
 
 compare-floorplans:
-	$(PYTHON) scripts/compare_floorplans.py $(call results,melrose_base)/$(OWN_STAGE).odb \
-	  $(call results,melrose_final)/$(OWN_STAGE).odb
+	$(PYTHON) scripts/compare_floorplans.py $(call final,melrose_base)/$(OWN_STAGE).odb \
+	  $(call final,melrose_final)/$(OWN_STAGE).odb
 
 # Every check runs, and the target fails if any of them did.
 own-checks:

@@ -1,0 +1,213 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# ROUTED DATABASE
+log_cmd read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(MELROSE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+
+# PARASITICS
+# The extracted parasitics are read over the global route estimate, which
+# stays in use only for the nets that the resizer changes. Without it the
+# resizer would time a changed net with no wire.
+log_cmd estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.3f TNS %.1f, hold WNS %.3f TNS %.3f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/6_eco_$stage.rpt
+}
+
+report_corners before
+
+# CELL STATE BEFORE REPAIR
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# REPAIR
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+
+# A changed net is timed on its global route. On most nets that reads more
+# wire capacitance than extraction, but on the nets over the limit it read
+# a third less (r05), so slew and capacitance are repaired with a margin.
+log_cmd repair_design -slew_margin 20 -cap_margin 20
+
+# The resizer buffers by its own wire model, which on some long nets reads
+# half the extracted capacitance (several SRAM outputs in r05), and leaves
+# them over the limit. Such a driver gets a buffer right after it, and a
+# load still over its slew limit gets one right before it.
+proc violating_pins {direction} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match "*VIOLATED*" $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin ne "" && [get_property $pin direction] eq $direction} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+foreach pin [violating_pins output] {
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+    -buffer_name eco_drive -net_name eco_drive_net
+}
+foreach pin [violating_pins input] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name eco_load -net_name eco_load_net
+  }
+}
+
+# Buffer removal is left out, so that setup repair cannot take back the
+# buffers placed for the limits.
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(MELROSE_SETUP_TNS_PERCENT) \
+  -max_passes $::env(MELROSE_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+report_corners repaired
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized
+# cells move and the routing around them stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+# Every net of a new, resized or moved cell, and on a cell that only
+# changed connections, the nets of the pins that changed.
+set reroute [dict create]
+set added 0
+set resized 0
+set reconnected 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [cell_state $inst] master location nets
+  if {![dict exists $before $name]} {
+    incr added
+    set changed $nets
+  } else {
+    lassign [dict get $before $name] old_master old_location old_nets
+    dict unset before $name
+    set changed {}
+    if {$old_master ne $master || $old_location ne $location} {
+      incr resized
+      set changed [concat $old_nets $nets]
+    } elseif {$old_nets ne $nets} {
+      incr reconnected
+      foreach old $old_nets new $nets {
+        if {$old ne $new} {
+          lappend changed $old $new
+        }
+      }
+    }
+  }
+  foreach net $changed {
+    dict set reroute $net 1
+  }
+}
+dict for {name state} $before {
+  foreach net [lindex $state 2] {
+    dict set reroute $net 1
+  }
+}
+
+# The global router has already removed the wires of the nets it saw
+# change. This catches any other.
+set changed_nets 0
+set unrouted 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  incr changed_nets
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "Cells added $added, resized or moved $resized, reconnected $reconnected, removed [dict size $before]"
+puts "Nets changed $changed_nets, of which $unrouted still had their wires"
+
+# ROUTING
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+log_cmd detailed_route {*}$route_args
+
+# ANTENNAS
+set iteration 1
+if {[repair_antennas]} {
+  log_cmd detailed_route {*}$route_args
+}
+while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr iteration
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+if {![design_is_routed] || [file size $::env(REPORTS_DIR)/5_route_drc.rpt] > 0} {
+  write_db $::env(RESULTS_DIR)/5_route-failed.odb
+  error "Routing is open or has violations, see 5_route_drc.rpt"
+}
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+report_design_area
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
