@@ -180,7 +180,9 @@ puts "Cells added $added, resized or moved $resized, reconnected $reconnected, r
 puts "Nets changed $changed_nets, of which $unrouted still had their wires"
 
 # ROUTING
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# On the final revision of r06 the changed nets left some GCells over
+# capacity and global route stopped. Detailed route takes them as they are.
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
