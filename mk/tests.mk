@@ -3,7 +3,7 @@
 # counts them, and a step that did not run counts as failed.
 CI_DIR = $(BUILD_DIR)/ci
 CI_STEPS = bench-base bench-final place-base early-base early-final
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
