@@ -58,22 +58,25 @@ timing     hold and dummy rates measured against their probabilities, holds at
 Results
 -------
 
-On commit ``dcfed01`` every run passes on both revisions. The mutant run
-catches 26 of 30 mutants over all modules and 15 of 20 in control logic on
-both revisions (bars 26 and 14), and the runs together cover 99.94 % of the
-RTL's lines and 99.82 % of its branches. The one line never reached is the
-ALU's default result select.
+On the frozen RTL (commit ``f2e267f``) every run passes on both revisions.
+In the sign-off of run r06 the mutant run caught 26 of 30 mutants over all
+modules and 17 of 20 in control logic on the base (bars 26 and 14), and the
+runs together covered 99.94 % of the RTL's lines and 99.82 % of its
+branches. The one line never reached is the ALU's default result select.
 
-Mutants that survive, and why no port-level test catches them:
+Mutants that survived on the base in r06:
 
 - a dummy that writes every shadow entry (``melrose_shadow.sv``). Shadow
   contents never reach a port, so this changes power only.
-- a stuck bit in the Xorshift step, the order of the seed words, and a
-  generator that ignores a reseed (``melrose_rng.sv``). The random pattern
-  still passes the rate checks, and its exact values cannot be predicted at
-  the ports.
-- replay conditions of the queue behind a manager access (``melrose.sv``),
-  which the parked-fault cases did not reach.
+- a stuck bit in the Xorshift step and the word condition of the generator
+  index (``melrose_rng.sv``). The random pattern still passes the rate
+  checks, and its exact values cannot be predicted at the ports. The second
+  picks the same generator index either way.
+- the APB domain's running indication stuck at 1 (``melrose_reset.sv``), a
+  stuck bit in the issue window's third-slot rotation and the
+  destination-pending mark of the issued slot (``melrose_issue.sv``), and a
+  replay ready condition (``melrose.sv``). Why the runs miss these has not
+  been analysed yet, and each still needs a test.
 
 Not covered
 -----------
