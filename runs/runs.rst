@@ -2,7 +2,8 @@ Run table
 =========
 
 One row per flow run that decided something. Timing is at the slow corner
-(setup) and the fast corner (hold), in ns. Overflow is global-route overflow,
+(setup) and the fast corner (hold), in ns, from the flow's reports up to r05
+and from the sign-off command from r06 on. Overflow is global-route overflow,
 DRC the router's violation count, area the standard-cell area (fill and decap
 aside) in um2 with the utilization by the plan's formula. A dash is a figure
 that the run did not reach.
@@ -106,3 +107,63 @@ that the run did not reach.
      - 44,024
      - 798,147 um2, 53.1 %
      - ``r04_committed_rtl_to_detailed_route.rst``
+   * - r05
+     - base
+     - b69b893
+     - GDS, detailed route to zero violations
+     - -4.992
+     - -2302
+     - -0.225
+     - 0
+     - 0
+     - 42,459
+     - 788,604 um2, 52.4 %
+     - ``r05_routing_adjustments_and_gate_copies.rst``
+   * - r05
+     - final
+     - b69b893
+     - GDS, detailed route to zero violations; sign-off whole
+     - -2.857
+     - -800
+     - -0.342
+     - 0
+     - 0
+     - 44,553
+     - 807,802 um2, 53.7 %
+     - ``r05_routing_adjustments_and_gate_copies.rst``
+   * - r06
+     - base
+     - 79a8417
+     - GDS; sign-off whole
+     - -2.722
+     - -1785
+     - -0.015
+     - 0
+     - 0
+     - 44,230
+     - 822,408 um2, 54.7 %
+     - ``r06_clean_route_and_whole_signoff.rst``
+   * - r06
+     - base, repaired
+     - 2c52378
+     - repair stage, GDS; sign-off whole
+     - -1.443
+     - -605
+     - 0.027
+     - 0
+     - 0
+     - 44,509
+     - 826,523 um2, 54.9 %
+     - ``r06_clean_route_and_whole_signoff.rst``
+   * - r06
+     - final
+     - 8527559
+     - GDS; sign-off whole; repair stage failed
+     - -4.997
+     - -2980
+     - -0.087
+     - 0
+     - 0
+     - 46,760
+     - 850,001 um2, 56.5 %
+     - ``r06_clean_route_and_whole_signoff.rst``
