@@ -43,18 +43,18 @@ base. After the tree and repair the copies' enables were at -0.84 ns,
 against -1.93 ns for the single fetch gate in r04, but the routed tree was
 much worse:
 
-======================================  ==============  ==============
-figure (slow, routed, sign-off SDC)     base            final
-======================================  ==============  ==============
-clk register latency, min / max         2.16 / 4.19     2.16 / 3.72
-clk skew at the registers               2.04 ns         1.55 ns
-worst slew in the tree                  1.45 ns         1.38 ns
-SRAM clock ahead of the mean            0.71 ns         0.66 ns
-setup WNS / TNS                         -4.99 / -2302   -2.86 / -800
-hold WNS, slow / fast                   -0.016 / -0.225 -0.342 / -0.146
-code RAM inputs, setup                  -1.84 ns        -2.01 ns
-SRAM inputs, hold at fast               0.199 ns        0.279 ns
-======================================  ==============  ==============
+===================================  ===============  ===============
+figure (slow, routed, sign-off SDC)  base             final
+===================================  ===============  ===============
+clk register latency, min / max      2.16 / 4.19      2.16 / 3.72
+clk skew at the registers            2.04 ns          1.55 ns
+worst slew in the tree               1.45 ns          1.38 ns
+SRAM clock ahead of the mean         0.71 ns          0.66 ns
+setup WNS / TNS                      -4.99 / -2302    -2.86 / -800
+hold WNS, slow / fast                -0.016 / -0.225  -0.342 / -0.146
+code RAM inputs, setup               -1.84 ns         -2.01 ns
+SRAM inputs, hold at fast            0.199 ns         0.279 ns
+===================================  ===============  ===============
 
 The worst clock slews were on the nets from three copies to their subtree
 roots. Each copy had been placed at the centre of a group that held
