@@ -49,7 +49,11 @@ Pipeline
 The pipeline has seven stages. FA and FD share the fetch clock gate, and each
 other stage has one of its own, which makes six gated stage groups. A gate's
 enable is its group's advance. A held or stalled stage thus keeps its
-registers without a recirculating mux.
+registers without a recirculating mux. The exceptions are the few registers
+that a redirect must change while their stage is held: the fetch address and
+read state, the window's pending bits and the read stage's valid bit. They run
+on the ungated clock, and the stage's own logic keeps them while it is held,
+so that the redirect, which resolves late in EX, never reaches a gate enable.
 
 =====  =========  ==============================================================
 stage  gate       work

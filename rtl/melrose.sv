@@ -242,6 +242,7 @@ module melrose (
   logic        execute_redirect_fetch;
   logic        redirect_address;
   logic [31:2] execute_target;
+  logic        execute_in_window;
   logic        execute_redirect_possible;
   logic        late_trap_valid;
   logic [4:0]  late_trap_code;
@@ -250,6 +251,7 @@ module melrose (
   logic [31:2] trap_vector;
   logic        redirect_valid;
   logic [31:2] redirect_target;
+  logic        redirect_in_window;
   logic        flush;
   logic        park_needed;
   logic        replay_trap;
@@ -258,6 +260,7 @@ module melrose (
   assign redirect_valid = execute_redirect || late_trap_valid;
   assign redirect_address = execute_redirect_fetch || late_trap_valid;  // same, lightly loaded for fetch
   assign redirect_target = late_trap_valid ? trap_vector : execute_target;
+  assign redirect_in_window = late_trap_valid ? (trap_vector[31:14] == 18'd0) : execute_in_window;
   assign flush = redirect_valid;
 
   // STAGE CLOCKS
@@ -270,23 +273,48 @@ module melrose (
   logic writeback_clk;
   logic execute_valid;
 
+  // The enables of the fetch, issue and read gates are kit cells, so that
+  // synthesis keeps them apart from the stall logic. Placement copies each
+  // gate once for every eight registers, and the copies load its enable heavily.
+  logic fetch_enable;
+  logic issue_enable;
+  logic read_enable;
+
+  sg13g2_nor2_2 u_fetch_enable (
+    .A (hold[0]),
+    .B (stall[1]),
+    .Y (fetch_enable)
+  );
+
+  sg13g2_nor2_2 u_issue_enable (
+    .A (hold[1]),
+    .B (stall[2]),
+    .Y (issue_enable)
+  );
+
+  sg13g2_nor2_2 u_read_enable (
+    .A (hold[2]),
+    .B (stall[3]),
+    .Y (read_enable)
+  );
+
   melrose_clock_gate u_fetch_gate (
     .clk     (clk),
-    .enable  (advance[0] || flush),
+    .enable  (fetch_enable),
     .scan_en (scan_en),
     .gclk    (fetch_clk)
   );
 
   melrose_clock_gate u_issue_gate (
     .clk     (clk),
-    .enable  (advance[1] || flush),
+    .enable  (issue_enable),
     .scan_en (scan_en),
     .gclk    (issue_clk)
   );
 
   melrose_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (advance[2] || flush),
+    .enable  (read_enable),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
@@ -336,6 +364,7 @@ module melrose (
     .stall             (stall[0]),
     .redirect_valid    (redirect_address),
     .redirect_target   (redirect_target),
+    .redirect_in_window (redirect_in_window),
     .redirect_possible (execute_redirect_possible || park_needed),
     .take              (take),
     .fetch_data        (fetch_data),
@@ -506,8 +535,11 @@ module melrose (
   logic [1:0]  decoded_crypto_select;
 
   melrose_decode u_decode (
+    .clk                      (clk),
     .read_clk                 (read_clk),
     .core_rst_n               (core_rst_n),
+    .advance                  (advance[2]),
+    .flush                    (flush),
     .crypto_present           (crypto_present),
     .issue_valid              (issue_valid),
     .issue_dummy              (issue_dummy),
@@ -641,7 +673,7 @@ module melrose (
   logic [31:0] csr_write_data;
   logic        csr_write;
   logic [31:0] csr_read_data;
-  logic        csr_illegal;
+  logic        decoded_csr_illegal;
   logic        trap_valid;
   logic        trap_interrupt;
   logic [4:0]  trap_code;
@@ -725,6 +757,7 @@ module melrose (
     .decoded_interrupt_index  (decoded_interrupt_index),
     .decoded_fetch_fault      (decoded_fetch_fault),
     .decoded_illegal          (decoded_illegal),
+    .decoded_csr_illegal      (decoded_csr_illegal),
     .decoded_pc               (decoded_pc),
     .decoded_instruction      (decoded_instruction),
     .decoded_operand_a        (decoded_operand_a),
@@ -784,7 +817,6 @@ module melrose (
     .csr_write_data           (csr_write_data),
     .csr_write                (csr_write),
     .csr_read_data            (csr_read_data),
-    .csr_illegal              (csr_illegal),
     .trap_valid               (trap_valid),
     .trap_interrupt           (trap_interrupt),
     .trap_code                (trap_code),
@@ -796,6 +828,7 @@ module melrose (
     .redirect_valid           (execute_redirect),
     .redirect_fetch           (execute_redirect_fetch),
     .redirect_target          (execute_target),
+    .redirect_in_window       (execute_in_window),
     .redirect_possible        (execute_redirect_possible),
     .ram_request              (ram_request),
     .ram_key                  (ram_key),
@@ -1028,7 +1061,8 @@ module melrose (
     .csr_write_data    (csr_write_data),
     .csr_write         (csr_write),
     .csr_read_data     (csr_read_data),
-    .csr_illegal       (csr_illegal),
+    .decoded_instruction (decoded_instruction),
+    .decoded_csr_illegal (decoded_csr_illegal),
     .trap_valid        (trap_valid),
     .trap_interrupt    (trap_interrupt),
     .trap_code         (trap_code),

@@ -11,7 +11,8 @@ module melrose_csr (
   input  logic [31:0] csr_write_data,
   input  logic        csr_write,
   output logic [31:0] csr_read_data,
-  output logic        csr_illegal,
+  input  logic [31:0] decoded_instruction,  // the instruction entering execute
+  output logic        decoded_csr_illegal,
 
   input  logic        trap_valid,
   input  logic        trap_interrupt,
@@ -49,16 +50,12 @@ module melrose_csr (
   logic [63:0] cycle_previous;
   logic        in_handler;                // a trap was taken and no mret followed
 
-  // READ AND LEGALITY
+  // READ
   logic [31:0] status_word;
-  logic        known;
-  logic        read_only;
 
   assign status_word = {19'd0, 2'b11, 3'd0, status_mpie, 3'd0, status_mie, 3'd0};
 
   always_comb begin
-    known = 1'b1;
-    read_only = 1'b0;
     case (csr_address)
       12'h300: csr_read_data = status_word;
       12'h301: csr_read_data = 32'h4000_1100;
@@ -74,34 +71,33 @@ module melrose_csr (
       12'hB80: csr_read_data = cycle_snapshot[63:32];
       12'hB02: csr_read_data = retired_count[31:0];
       12'hB82: csr_read_data = retired_count[63:32];
-      12'hC00: begin
-        csr_read_data = cycle_snapshot[31:0];
-        read_only = 1'b1;
-      end
-      12'hC80: begin
-        csr_read_data = cycle_snapshot[63:32];
-        read_only = 1'b1;
-      end
-      12'hC02: begin
-        csr_read_data = retired_count[31:0];
-        read_only = 1'b1;
-      end
-      12'hC82: begin
-        csr_read_data = retired_count[63:32];
-        read_only = 1'b1;
-      end
-      12'hF11, 12'hF12, 12'hF13, 12'hF14: begin
-        csr_read_data = 32'd0;
-        read_only = 1'b1;
-      end
-      default: begin
-        csr_read_data = 32'd0;
-        known = 1'b0;
-      end
+      12'hC00: csr_read_data = cycle_snapshot[31:0];
+      12'hC80: csr_read_data = cycle_snapshot[63:32];
+      12'hC02: csr_read_data = retired_count[31:0];
+      12'hC82: csr_read_data = retired_count[63:32];
+      12'hF11, 12'hF12, 12'hF13, 12'hF14: csr_read_data = 32'd0;
+      default: csr_read_data = 32'd0;
     endcase
   end
 
-  assign csr_illegal = !known || (read_only && csr_write);
+  // LEGALITY
+  // Checked on the instruction entering execute and registered there, to
+  // keep the address decode off the redirect into fetch. The address list
+  // must match the read mux above.
+  logic [11:0] decoded_address;
+  logic        decoded_write;
+
+  assign decoded_address = decoded_instruction[31:20];
+  assign decoded_write = (decoded_instruction[13:12] == 2'd1) || (decoded_instruction[19:15] != 5'd0);
+
+  always_comb begin
+    case (decoded_address)
+      12'h300, 12'h301, 12'h304, 12'h305, 12'h340, 12'h341, 12'h342, 12'h343, 12'h344, 12'h7C0,
+      12'hB00, 12'hB80, 12'hB02, 12'hB82: decoded_csr_illegal = 1'b0;
+      12'hC00, 12'hC80, 12'hC02, 12'hC82, 12'hF11, 12'hF12, 12'hF13, 12'hF14: decoded_csr_illegal = decoded_write;
+      default: decoded_csr_illegal = 1'b1;
+    endcase
+  end
 
   // WRITE VALUE
   logic [31:0] new_value;

@@ -1,7 +1,10 @@
 // Read stage: register and shadow file read, decode and immediates.
 module melrose_decode (
-  input  logic        read_clk,            // read stage clock, runs on advance or flush
+  input  logic        clk,
+  input  logic        read_clk,            // read stage clock, runs on advance
   input  logic        core_rst_n,
+  input  logic        advance,
+  input  logic        flush,
   input  logic        crypto_present,
 
   input  logic        issue_valid,
@@ -113,9 +116,21 @@ module melrose_decode (
   logic [31:0] stage_random_word;
   logic [1:0]  stage_dummy_detail;
 
-  always_ff @(posedge read_clk or negedge core_rst_n) begin
+  // The valid bit runs on the ungated clock, so that a flush clears it while
+  // the stage is held without reaching the gate enable. The other fields are
+  // dead once it is clear.
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage_valid <= 1'b0;
+    end else if (flush) begin
+      stage_valid <= 1'b0;
+    end else if (advance) begin
+      stage_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       stage_dummy <= 1'b0;
       stage_interrupt <= 1'b0;
       stage_interrupt_index <= 4'd0;
@@ -140,7 +155,6 @@ module melrose_decode (
       stage_random_word <= 32'd0;
       stage_dummy_detail <= 2'd0;
     end else begin
-      stage_valid <= issue_valid;
       stage_dummy <= issue_dummy;
       stage_interrupt <= issue_interrupt;
       stage_interrupt_index <= issue_interrupt_index;

@@ -17,6 +17,7 @@ module melrose_execute (
   input  logic [3:0]  decoded_interrupt_index,
   input  logic        decoded_fetch_fault,
   input  logic        decoded_illegal,
+  input  logic        decoded_csr_illegal,
   input  logic [31:2] decoded_pc,
   input  logic [31:0] decoded_instruction,
   input  logic [31:0] decoded_operand_a,
@@ -80,7 +81,6 @@ module melrose_execute (
   output logic [31:0] csr_write_data,
   output logic        csr_write,
   input  logic [31:0] csr_read_data,
-  input  logic        csr_illegal,
   output logic        trap_valid,
   output logic        trap_interrupt,
   output logic [4:0]  trap_code,
@@ -93,6 +93,7 @@ module melrose_execute (
   output logic        redirect_valid,
   output logic        redirect_fetch,       // redirect_valid, copy for fetch alone
   output logic [31:2] redirect_target,
+  output logic        redirect_in_window,   // the target lies in the code window
   output logic        redirect_possible,
 
   output logic        ram_request,
@@ -167,6 +168,7 @@ module melrose_execute (
   logic [3:0]  stage_interrupt_index;
   logic        stage_fetch_fault;
   logic        stage_illegal;
+  logic        stage_csr_illegal;
   logic [31:2] stage_pc;
   logic [31:0] stage_instruction;
   logic [31:0] stage_immediate;
@@ -210,6 +212,7 @@ module melrose_execute (
       stage_interrupt_index <= 4'd0;
       stage_fetch_fault <= 1'b0;
       stage_illegal <= 1'b0;
+      stage_csr_illegal <= 1'b0;
       stage_pc <= 30'd0;
       stage_instruction <= 32'd0;
       stage_immediate <= 32'd0;
@@ -248,6 +251,7 @@ module melrose_execute (
       stage_interrupt <= 1'b0;
       stage_fetch_fault <= 1'b0;
       stage_illegal <= 1'b0;
+      stage_csr_illegal <= 1'b0;
       stage_pc <= replay_pc;
       stage_immediate <= 32'd0;
       stage_use_rs1 <= 1'b0;
@@ -278,6 +282,7 @@ module melrose_execute (
       stage_interrupt_index <= decoded_interrupt_index;
       stage_fetch_fault <= decoded_fetch_fault;
       stage_illegal <= decoded_illegal;
+      stage_csr_illegal <= decoded_csr_illegal;
       stage_pc <= decoded_pc;
       stage_instruction <= decoded_instruction;
       stage_immediate <= decoded_immediate;
@@ -570,7 +575,7 @@ module melrose_execute (
   assign csr_funct3 = stage_funct3[1:0];
   assign csr_write_data = stage_funct3[2] ? stage_immediate : source_a;
   assign csr_write = (stage_funct3[1:0] == 2'd1) || (stage_instruction[19:15] != 5'd0);
-  assign csr_commit = real_fire && stage_csr && !csr_illegal;
+  assign csr_commit = real_fire && stage_csr && !stage_csr_illegal;
 
   // TRAPS
   always_comb begin
@@ -583,7 +588,7 @@ module melrose_execute (
     end else if (stage_fetch_fault) begin
       trap_code = 5'd1;
       trap_value = {stage_pc, 2'b00};
-    end else if (stage_illegal || (stage_csr && csr_illegal)) begin
+    end else if (stage_illegal || (stage_csr && stage_csr_illegal)) begin
       trap_code = 5'd2;
       trap_value = stage_instruction;
     end else if (stage_ebreak) begin
@@ -599,7 +604,7 @@ module melrose_execute (
     end
   end
 
-  assign trap_valid = real_fire && (stage_interrupt || stage_fetch_fault || stage_illegal || (stage_csr && csr_illegal)
+  assign trap_valid = real_fire && (stage_interrupt || stage_fetch_fault || stage_illegal || (stage_csr && stage_csr_illegal)
                                     || stage_ebreak || stage_ecall || target_misaligned || memory_fault);
   assign trap_pc = stage_pc;
   assign replay_trap = trap_valid && stage_replay;
@@ -615,7 +620,7 @@ module melrose_execute (
   logic to_vector;
 
   assign jump = stage_branch || stage_jal || stage_jalr;
-  assign to_vector = stage_interrupt || stage_fetch_fault || stage_illegal || (stage_csr && csr_illegal)
+  assign to_vector = stage_interrupt || stage_fetch_fault || stage_illegal || (stage_csr && stage_csr_illegal)
                   || stage_ebreak || stage_ecall || memory_operation || (jump && target[1]);
   assign redirect_valid = trap_valid || mret_valid || (real_fire && (taken || stage_fence_i));
 
@@ -647,7 +652,7 @@ module melrose_execute (
   logic fetch_trap;
 
   assign fetch_taken = (stage_branch && fetch_condition) || stage_jal || stage_jalr;
-  assign fetch_trap = real_fire && (stage_interrupt || stage_fetch_fault || stage_illegal || (stage_csr && csr_illegal)
+  assign fetch_trap = real_fire && (stage_interrupt || stage_fetch_fault || stage_illegal || (stage_csr && stage_csr_illegal)
                                     || stage_ebreak || stage_ecall || (fetch_taken && target[1]) || memory_fault);
   assign redirect_fetch = fetch_trap || mret_valid || (real_fire && (fetch_taken || stage_fence_i));
 
@@ -660,6 +665,31 @@ module melrose_execute (
       redirect_target = target[31:2];
     end else begin
       redirect_target = link[31:2];
+    end
+  end
+
+  // Fetch gets the code window check of each target separately, so that it
+  // needs no compare on the selected target. A jalr target uses the window
+  // check of the address adder.
+  logic vector_in_window;
+  logic return_in_window;
+  logic jump_in_window;
+  logic link_in_window;
+
+  assign vector_in_window = (trap_vector[31:14] == 18'd0);
+  assign return_in_window = (return_address[31:14] == 18'd0);
+  assign jump_in_window = stage_jalr ? code_window : (jump_base[31:14] == 18'd0);
+  assign link_in_window = (link[31:14] == 18'd0);
+
+  always_comb begin
+    if (to_vector) begin
+      redirect_in_window = vector_in_window;
+    end else if (stage_mret) begin
+      redirect_in_window = return_in_window;
+    end else if (jump) begin
+      redirect_in_window = jump_in_window;
+    end else begin
+      redirect_in_window = link_in_window;
     end
   end
 

@@ -1,12 +1,13 @@
 // Bundle fetch from the code RAM into the fetch register.
 module melrose_fetch (
-  input  logic         clk,                // fetch stage clock
+  input  logic         clk,                // fetch stage clock, runs on advance
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         running,
   input  logic         stall,
   input  logic         redirect_valid,
   input  logic [31:2]  redirect_target,
+  input  logic         redirect_in_window,
   input  logic         redirect_possible,  // registered: a redirect can come this cycle
   input  logic         take,               // the window takes the fetch register at this edge
   input  logic [127:0] fetch_data,
@@ -42,7 +43,6 @@ module melrose_fetch (
   // positive setup. A redirect changes only the address, which arrives late.
   logic read_enable;
   logic sequential_read;
-  logic redirect_in_window;
   logic sequential_in_window;
 
   // A yield asked for in the previous cycle keeps the sequential read off,
@@ -59,7 +59,6 @@ module melrose_fetch (
 
   assign read_enable = (read_wanted && !stall && !yield_granted) || redirect_possible;
   assign fetch_read = read_enable;
-  assign redirect_in_window = (redirect_target[31:14] == 18'd0);
   // The step past a redirect target is added a cycle later, to keep the
   // increment off the redirect path.
   assign sequential_current = sequential_address + 28'(sequential_step);
@@ -81,8 +80,12 @@ module melrose_fetch (
   assign fetch_lock = macro_full && (stall || fetch_full);
 
   // NEXT STATE
+  // The redirect selects last, in front of each register, because the target
+  // and its window check arrive late. The macro address takes the target even
+  // when no read starts, as it is not used while the macro is empty.
   logic         capture;
   logic         fault_load;
+  logic         redirect_read;
   logic         read_wanted_next;
   logic [31:4]  sequential_address_next;
   logic         sequential_step_next;
@@ -94,47 +97,28 @@ module melrose_fetch (
   logic         fetch_full_next;
   logic         fault_sent_next;
 
-  assign capture = macro_full && (!fetch_full || take);
-  assign fault_load = running && !macro_full && (!fetch_full || take) && !sequential_in_window && !fault_sent;
+  assign capture = macro_full && (!fetch_full || take) && !stall;
+  assign fault_load = running && !macro_full && (!fetch_full || take) && !stall && !sequential_in_window && !fault_sent;
+  assign redirect_read = fetch_read && redirect_in_window;
 
   always_comb begin
     sequential_address_next = sequential_address;
     sequential_step_next = sequential_step;
     sequential_first_next = sequential_first;
-    macro_full_next = macro_full;
     macro_address_next = macro_address;
     macro_first_next = macro_first;
-    fetch_full_next = fetch_full;
     fault_sent_next = fault_sent;
-    if (redirect_valid) begin
-      fetch_full_next = 1'b0;
-      fault_sent_next = 1'b0;
-      if (fetch_read && redirect_in_window) begin
-        macro_full_next = 1'b1;
-        macro_address_next = redirect_target[31:4];
-        macro_first_next = redirect_target[3:2];
-        sequential_address_next = redirect_target[31:4];
-        sequential_step_next = 1'b1;
-        sequential_first_next = 2'd0;
-      end else begin
-        macro_full_next = 1'b0;
-        sequential_address_next = redirect_target[31:4];
-        sequential_step_next = 1'b0;
-        sequential_first_next = redirect_target[3:2];
-      end
-    end else begin
-      fetch_full_next = capture || fault_load || (fetch_full && !take);
-      macro_full_next = sequential_read || (macro_full && !capture);
-      if (fault_load) begin
-        fault_sent_next = 1'b1;
-      end
-      if (sequential_read) begin
-        macro_address_next = sequential_current;
-        macro_first_next = sequential_first;
-        sequential_address_next = sequential_current + 28'd1;
-        sequential_step_next = 1'b0;
-        sequential_first_next = 2'd0;
-      end
+    fetch_full_next = capture || fault_load || (fetch_full && !take);
+    macro_full_next = sequential_read || (macro_full && !capture);
+    if (fault_load) begin
+      fault_sent_next = 1'b1;
+    end
+    if (sequential_read) begin
+      macro_address_next = sequential_current;
+      macro_first_next = sequential_first;
+      sequential_address_next = sequential_current + 28'd1;
+      sequential_step_next = 1'b0;
+      sequential_first_next = 2'd0;
     end
   end
 
@@ -143,7 +127,11 @@ module melrose_fetch (
   assign read_wanted_next = running && !fetch_full_next && !macro_full_next && sequential_next_in_window;
 
   // REGISTERS
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // The read state runs on the ungated clock, because a redirect must load it
+  // even while the stage is held, and the late redirect must stay off the
+  // enable of the stage clock gate and its copies. A held stage neither
+  // reads, captures nor faults, so its next state is its state.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_wanted <= 1'b0;
       sequential_address <= 28'd0;
@@ -153,10 +141,16 @@ module melrose_fetch (
       macro_address <= 28'd0;
       macro_first <= 2'd0;
       fetch_full <= 1'b0;
-      fetch_word <= 128'd0;
-      fetch_address <= 28'd0;
-      fetch_first <= 2'd0;
-      fetch_fault <= 1'b0;
+      fault_sent <= 1'b0;
+    end else if (redirect_valid) begin
+      read_wanted <= running && redirect_in_window && !fetch_read;
+      sequential_address <= redirect_target[31:4];
+      sequential_step <= redirect_read;
+      sequential_first <= redirect_read ? 2'd0 : redirect_target[3:2];
+      macro_full <= redirect_read;
+      macro_address <= redirect_target[31:4];
+      macro_first <= redirect_target[3:2];
+      fetch_full <= 1'b0;
       fault_sent <= 1'b0;
     end else begin
       read_wanted <= read_wanted_next;
@@ -168,18 +162,26 @@ module melrose_fetch (
       macro_first <= macro_first_next;
       fetch_full <= fetch_full_next;
       fault_sent <= fault_sent_next;
-      // A redirect empties the register, so its load needs no redirect term.
-      if (capture) begin
-        fetch_word <= fetch_data;
-        fetch_address <= macro_address;
-        fetch_first <= macro_first;
-        fetch_fault <= 1'b0;
-      end else if (fault_load) begin
-        fetch_word <= 128'd0;
-        fetch_address <= sequential_current;
-        fetch_first <= sequential_first;
-        fetch_fault <= 1'b1;
-      end
+    end
+  end
+
+  // A redirect empties the register, so its load needs no redirect term.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fetch_word <= 128'd0;
+      fetch_address <= 28'd0;
+      fetch_first <= 2'd0;
+      fetch_fault <= 1'b0;
+    end else if (capture) begin
+      fetch_word <= fetch_data;
+      fetch_address <= macro_address;
+      fetch_first <= macro_first;
+      fetch_fault <= 1'b0;
+    end else if (fault_load) begin
+      fetch_word <= 128'd0;
+      fetch_address <= sequential_current;
+      fetch_first <= sequential_first;
+      fetch_fault <= 1'b1;
     end
   end
 

@@ -1,7 +1,7 @@
 // Issue window of one bundle with scoreboard, random pick and dummy insertion.
 module melrose_issue (
   input  logic         clk,
-  input  logic         issue_clk,          // window clock, runs on advance or flush
+  input  logic         issue_clk,          // window clock, runs on advance
   input  logic         core_rst_n,
   input  logic         stall,
   input  logic         fetch_stall,
@@ -211,11 +211,15 @@ module melrose_issue (
 
   assign interrupt_point = (slot_pending != 4'd0) && (window_fresh || slot_barrier[oldest_slot]);
   assign interrupt_hold = interrupt_request && interrupt_point;
-  assign interrupt_now = interrupt_hold && pipeline_empty && !stall && !issue_block && !flush;
+  assign interrupt_now = interrupt_hold && pipeline_empty && !stall && !issue_block;
 
   // PICK
   // The pick is one-hot from the ready bits and the registered random bits,
   // so the slot fields and the scoreboard take it through AND-OR muxes.
+  // The issue leaves the flush out, to keep it off the issued fields. The
+  // read stage applies it to its valid bit and the window to its pending
+  // bits. A destination marked by a flushed instruction is released within
+  // three cycles, well before the redirect target can issue.
   logic       issue_open;
   logic       any_ready;
   logic       dummy_now;
@@ -227,7 +231,7 @@ module melrose_issue (
   logic [3:0] picked_onehot;
   logic [3:0] issue_onehot;
 
-  assign issue_open = !stall && !issue_block && !interrupt_hold && !flush;
+  assign issue_open = !stall && !issue_block && !interrupt_hold;
   assign any_ready = issue_open && (ready != 4'd0);
   assign dummy_now = any_ready && dummy_draw;
   assign real_issue = any_ready && !dummy_now;
@@ -265,13 +269,6 @@ module melrose_issue (
 
   assign picked_onehot = shuffle_en ? shuffled_onehot : oldest_onehot;
   assign issue_onehot = picked_onehot & {4{real_issue}};
-
-  // The scoreboard takes the issue without the flush term. A destination
-  // marked by a flushed instruction is released within three cycles, well
-  // before the redirect target can issue.
-  logic [3:0] score_onehot;
-
-  assign score_onehot = picked_onehot & {4{!stall && !issue_block && !interrupt_hold && (ready != 4'd0) && !dummy_draw}};
 
   // WINDOW UPDATE
   logic [3:0] remaining;
@@ -335,7 +332,10 @@ module melrose_issue (
     end
   end
 
-  always_ff @(posedge issue_clk or negedge core_rst_n) begin
+  // The pending bits run on the ungated clock, so that a flush clears them
+  // while the stage is held without reaching the gate enable. A held stage
+  // neither takes nor issues, so they keep their value then.
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_pending <= 4'd0;
       window_fresh <= 1'b0;
@@ -365,7 +365,7 @@ module melrose_issue (
     for (int slot = 0; slot < 4; slot++) begin
       for (int register_index = 1; register_index < 32; register_index++) begin
         issue_target[register_index] = issue_target[register_index]
-          || (score_onehot[slot] && slot_write_rd[slot] && (slot_rd[slot] == 5'(register_index)));
+          || (issue_onehot[slot] && slot_write_rd[slot] && (slot_rd[slot] == 5'(register_index)));
       end
       issue_latency = issue_latency | (slot_latency[slot] & {2{picked_onehot[slot]}});
     end

@@ -443,9 +443,21 @@ module melrose_lsu (
   assign replay_write_rd = queue_write_rd[0];
   assign replay_pc = queue_pc[0];
 
+  // The entries load without the discard term, which comes late from the
+  // execute trap decision. A discarded queue is empty, so what they take
+  // then is never read.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queue_count <= 2'd0;
+    end else if (discard) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(park_valid) - 2'(replay_valid);
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       queue_store <= 2'd0;
       queue_funct3 <= '0;
       queue_address <= '0;
@@ -453,8 +465,6 @@ module melrose_lsu (
       queue_rd <= '0;
       queue_write_rd <= 2'd0;
       queue_pc <= '0;
-    end else if (discard) begin
-      queue_count <= 2'd0;
     end else begin
       if (replay_valid) begin
         queue_store[0] <= queue_store[1];
@@ -484,7 +494,6 @@ module melrose_lsu (
           queue_pc[1] <= park_pc;
         end
       end
-      queue_count <= queue_count + 2'(park_valid) - 2'(replay_valid);
     end
   end
 
