@@ -88,13 +88,18 @@ $(addprefix views-,$(REVISIONS)): views-%:
 # POST-ROUTE REPAIR
 # One repair round on the routed database, written as the flow variant eco
 # and finished by the stock final steps. The base results stay as they are.
-# It starts from 6_final.odb because 6_final.spef was extracted from exactly
-# that database.
+# The repair times the nets with the sign-off command's extraction of
+# 6_final.odb at the slow and fast corners. The command's own verdict on
+# that run is not read here, only its parasitics.
 eco_results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/eco
+eco_parasitics = $(BUILD_DIR)/signoff_pre_eco/$(1)/parasitics
 .PHONY: $(addprefix eco-,$(REVISIONS))
 $(addprefix eco-,$(REVISIONS)): eco-%: gds-%
+	-signoff run signoff/$*.toml --only parasitics -D build=$(BUILD_DIR) -D variant=base --out $(BUILD_DIR)/signoff_pre_eco/$*
+	test -s $(call eco_parasitics,$*)/slow_1p08V_125C.spef && test -s $(call eco_parasitics,$*)/fast_1p32V_m40C.spef
 	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_DB=$(call results,$*)/6_final.odb ECO_SPEF=$(call results,$*)/6_final.spef
+	  ECO_DB=$(call results,$*)/6_final.odb ECO_SPEF_SLOW=$(call eco_parasitics,$*)/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(call eco_parasitics,$*)/fast_1p32V_m40C.spef
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -68,7 +68,9 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export SRAM_CLOCK_OFFSET = 0.7
+# Routing took 0.05 to 0.13 ns off the offset balanced on placement
+# estimates (r06), so the branch aims above the middle of 0.7 to 0.9 ns.
+export SRAM_CLOCK_OFFSET = 0.85
 
 # The port budgets follow the tree, so timing is repaired in POST_CTS_TCL
 # after the SDC is read again. ORFS unsets SDC_FILE before that hook.

@@ -13,12 +13,14 @@ log_cmd remove_fillers
 log_cmd global_route -start_incremental
 
 # PARASITICS
-# The extracted parasitics are read over the global route estimate, which
-# stays in use only for the nets that the resizer changes. Without it the
-# resizer would time a changed net with no wire.
+# The sign-off command's own extraction of this database is read for each
+# corner over the global route estimate, which stays in use only for the
+# nets that the resizer changes. Without it the resizer would time a
+# changed net with no wire. The flow's extraction read setup about 0.5 ns
+# better than sign-off (r06).
 log_cmd estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  log_cmd read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
 
 proc report_corners {stage} {
@@ -180,21 +182,51 @@ puts "Cells added $added, resized or moved $resized, reconnected $reconnected, r
 puts "Nets changed $changed_nets, of which $unrouted still had their wires"
 
 # ROUTING
+# Where GCells stay over capacity, the incremental global route marks the
+# guides congested, and detailed route then refuses every guide (DRT-0352,
+# after antenna repair on the final revision of r06). The guides are kept
+# and the mark is dropped, so that detailed route resolves the overflow.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set congested 0
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set congested 1
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr cleared
+    }
+  }
+  puts "Guides cleared of the congestion mark: $cleared"
+}
+
 # On the final revision of r06 the changed nets left some GCells over
 # capacity and global route stopped. Detailed route takes them as they are.
 log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+clear_congested_guides
 log_cmd detailed_route {*}$route_args
 
 # ANTENNAS
 set iteration 1
 if {[repair_antennas]} {
+  clear_congested_guides
   log_cmd detailed_route {*}$route_args
 }
 while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
+  clear_congested_guides
   log_cmd detailed_route {*}$route_args
   incr iteration
 }

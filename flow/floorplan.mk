@@ -1,6 +1,6 @@
 # OUTLINE
-DIE_WIDTH = 2048
-DIE_HEIGHT = 1280
+DIE_WIDTH = 2080
+DIE_HEIGHT = 1300
 
 # The core edge sits on whole sites and rows, and leaves room for the pins.
 CORE_MARGIN_X = 10.08
