@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 # SRAM CLOCK BRANCH
 # The 14 SRAM clock pins hang on their own branch, tapped from the clk net
 # where it enters the root of the register tree. From the branch root a
-# buffered path runs to each pin, with a repeater every 200 um and a leaf
+# buffered path runs to each pin, with a repeater every 400 um and a leaf
 # buffer beside the pin. Early paths are padded until the pins agree, and
 # a chain ahead of the root is lengthened until they are clocked
 # SRAM_CLOCK_OFFSET ahead of the register mean at the slow corner. That
@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_net [$block findNet clk_sram]
 set leaf_gap [expr {round(7.0 * $dbu)}]   ;# clear of the 5 um pin-edge keep-out
-set repeater_step [expr {200.0 * $dbu}]
+# With a repeater every 200 um, the far paths of the 2080 um outline came
+# out 0.23 ns too slow to reach the offset (r07). The repeaters, not the
+# wire, set the delay of such a path.
+set repeater_step [expr {400.0 * $dbu}]
 
 # A buffer's output net takes its name with _out added, because instances
 # and nets share one namespace in the Verilog netlist.
