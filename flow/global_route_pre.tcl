@@ -8,6 +8,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+source [file join [file dirname [info script]] sram_antenna.tcl]
+
 # ROUTING RESOURCES
 # Detailed route did not converge with 5% held back on every layer. Global
 # route had packed Metal2 and Metal3 and left Metal4 at 9%, so the router

@@ -1,10 +1,11 @@
 # OWN CHECKS
 # What the sign-off command leaves to the project: scan shift through every
-# chain, the four-state reset check, the floorplan match between revisions
-# and the layout targets. All but the reset check read the routed database.
+# chain, the four-state reset check, the floorplan match between revisions,
+# the layout targets and the antenna rule with the SRAM diodes counted. All
+# but the reset check read the routed database.
 OWN_DIR = $(BUILD_DIR)/own
 OWN_STAGE ?= 6_final
-OWN_CHECKS = $(foreach check,scan-shift x-check layout-check,$(addprefix $(check)-,$(REVISIONS))) compare-floorplans
+OWN_CHECKS = $(foreach check,scan-shift x-check layout-check antenna-strict,$(addprefix $(check)-,$(REVISIONS))) compare-floorplans
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -17,6 +18,9 @@ $(addprefix x-check-,$(REVISIONS)): x-check-%:
 $(addprefix layout-check-,$(REVISIONS)): layout-check-%:
 	$(PYTHON) scripts/check_layout.py --odb $(call final,$*)/$(OWN_STAGE).odb --config flow/$*/config.mk \
 	  --stage $(if $(filter 5_% 6_%,$(OWN_STAGE)),routed,placed) $(if $(filter 6_final,$(OWN_STAGE)),--gds $(call final,$*)/6_final.gds)
+
+$(addprefix antenna-strict-,$(REVISIONS)): antenna-strict-%:
+	scripts/antenna_strict.sh $(call final,$*)/6_final.gds melrose $(OWN_DIR)/antenna_$*
 
 compare-floorplans:
 	$(PYTHON) scripts/compare_floorplans.py $(call final,melrose_base)/$(OWN_STAGE).odb \
