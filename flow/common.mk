@@ -59,6 +59,7 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 export MELROSE_SETUP_TNS_PERCENT = 0
 export MELROSE_SETUP_PASSES = 100
+export MELROSE_ECO_SETUP_PASSES = 2000
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 holds on clock nets too, so a leaf cluster

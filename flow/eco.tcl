@@ -96,9 +96,11 @@ foreach pin [violating_pins input] {
 }
 
 # Buffer removal is left out, so that setup repair cannot take back the
-# buffers placed for the limits.
+# buffers placed for the limits. With 100 passes, as in the flow, the repair
+# of the final revision of r06 ended still gaining (-2.38 to -1.01 ns in 17
+# seconds), so this round gets more.
 log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(MELROSE_SETUP_TNS_PERCENT) \
-  -max_passes $::env(MELROSE_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
+  -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 report_corners repaired
 
