@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 set_propagated_clock [all_clocks]
 tune_sram_branch
 
+# The branch's global_connect leaves the estimate stale, and insert_buffer
+# then stops on EST-0104.
+estimate_parasitics -placement
+
 # SINKS ON TRUNK NETS
 # The tree builder hangs a few registers straight on a net that also feeds
 # four or more leaf buffers across a wide area, where the clock-pin slew

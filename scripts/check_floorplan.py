@@ -8,10 +8,11 @@ import sys
 import tempfile
 
 UTILIZATION_TARGET = {"melrose_base": 52.0, "melrose_final": 56.0}
-# The targets hold for the routed design. The clock tree, hold and repair
-# cells add about 6 points after global placement (run r04), so a placed
-# database is held that much lower.
-PLACED_GROWTH = 6.0
+# The targets hold for the routed design. The clock tree, gate copies, hold
+# and repair cells added 134,785 um2 to the base between global placement
+# and routing in run r06, 8.5 points of the 2080 x 1300 um outline's free
+# area, so a placed database is held that much lower.
+PLACED_GROWTH = 8.5
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 KEEP_OUT = (15.0, 5.0, 10.0)  # um: sides, pin edge, back edge
 CHAINS = 8
