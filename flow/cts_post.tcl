@@ -4,15 +4,13 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 set_propagated_clock [all_clocks]
 tune_sram_branch
 
-# The branch's global_connect leaves the estimate stale, and insert_buffer
-# then stops on EST-0104.
-estimate_parasitics -placement
-
 # SINKS ON TRUNK NETS
 # The tree builder hangs a few registers straight on a net that also feeds
 # four or more leaf buffers across a wide area, where the clock-pin slew
 # reached 447 ps at typical (r06). Each such group of sinks gets a leaf
-# buffer of its own: 14 groups on the base of r06.
+# buffer of its own: 14 groups on the base of r06. The buffer is made in the
+# database, as the SRAM branch is, since insert_buffer stopped here on
+# EST-0104 after the branch's edits (r07).
 set trunk_sinks 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -23,14 +21,29 @@ foreach net [[ord::get_db_block] getNets] {
     if {[[$iterm getMTerm] getName] eq "A"} {
       incr buffers
     } else {
-      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend sinks $iterm
     }
   }
   if {$buffers >= 4 && [llength $sinks] > 0} {
-    insert_buffer -load_pins [get_pins $sinks] -buffer_cell sg13g2_buf_8 \
-      -buffer_name clkbuf_sink_[incr trunk_sinks] -net_name clknet_sink_$trunk_sinks
+    set leaf_net [odb::dbNet_create [ord::get_db_block] clknet_sink_[incr trunk_sinks]]
+    $leaf_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    set leaf [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sink_$trunk_sinks]
+    $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
   }
 }
+global_connect
 puts "Sink groups moved off trunk nets: $trunk_sinks"
 
 # CONSTRAINTS AFTER THE TREE
