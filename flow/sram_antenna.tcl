@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
 set diode_height [$diode_master getHeight]
-set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 
 proc place_diode {name net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
@@ -37,7 +36,9 @@ foreach macro $macros {
     if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set tied 0
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $tie_masters} { set tied 1 }
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
     }
     if {$tied} continue
 
