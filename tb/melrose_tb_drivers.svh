@@ -807,3 +807,64 @@
     emit(csrrw(ZERO, MEPC, T4));
     emit(MRET);
   endfunction
+
+  // A result with latency (data RAM load, key RAM load, multiply) in each slot, read by the next instruction. The
+  // destination holds another value before, so a read that comes too early writes a wrong sum to NVM.
+  localparam logic [31:0] PRODUCER_DATA = 32'h1000_0700;
+  localparam logic [31:0] PRODUCER_KEY = 32'h1800_0100;
+  localparam logic [31:0] PRODUCER_LOG = NVM_BASE + 32'h400;
+
+  function automatic void build_producer_program();
+    logic [31:0] value;
+    logic [31:0] factor_a;
+    logic [31:0] factor_b;
+    int log_offset = 0;
+    program_words.delete();
+    expect_clear();
+    emit(lui(S1, 32'h3000_0000));
+    emit_constant(S0, PRODUCER_DATA);
+    emit_constant(S3, PRODUCER_KEY);
+    emit_constant(S2, PRODUCER_LOG);
+
+    // operands
+    for (int slot = 0; slot < 4; slot++) begin
+      emit_constant(T0, 32'h3C1A_0000 + 32'(slot * 32'h0101_0057));
+      emit(sw(T0, S0, 4 * slot));
+      emit_constant(T0, 32'h6B20_0000 + 32'(slot * 32'h0203_0011));
+      emit(sw(T0, S3, 4 * slot));
+    end
+    factor_a = 32'h0001_2345;
+    factor_b = 32'h0000_6789;
+    emit_constant(A2, factor_a);
+    emit_constant(A3, factor_b);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        emit(addi(A0, ZERO, -1 - slot));
+        for (int index = 0; index < 4; index++) emit(NOP);
+        align_slot(slot);
+        case (kind)
+          0: begin
+            emit(lw(A0, S0, 4 * slot));
+            value = 32'h3C1A_0000 + 32'(slot * 32'h0101_0057);
+          end
+          1: begin
+            emit(lw(A0, S3, 4 * slot));
+            value = 32'h6B20_0000 + 32'(slot * 32'h0203_0011);
+          end
+          default: begin
+            emit(r_type(1, A3, A2, 0, A0, 7'h33));
+            value = factor_a * factor_b;
+          end
+        endcase
+        emit(add(A1, A0, A0));
+        emit(sw(A1, S2, log_offset));
+        expect_write(PRODUCER_LOG + 32'(log_offset), value + value);
+        log_offset += 4;
+      end
+    end
+
+    emit(sw(ZERO, S1, 0));
+    expect_write(32'h3000_0000, 0);
+    emit(jal(ZERO, 0));
+  endfunction

@@ -198,6 +198,15 @@
     manager.max_wait = 3;
     countermeasures_full();
     run_case("hazards", 100000);
+
+    // Oldest first, every consumer issues as early as the scoreboard lets it.
+    build_producer_program();
+    bench_program_start(1);
+    countermeasures_off();
+    run_case("producers in every slot", 20000);
+    bench_program_start(1);
+    countermeasures_full();
+    run_case("producers in every slot, countermeasures on", 20000);
     final_alarm_checks();
   endtask
 
