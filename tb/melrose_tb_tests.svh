@@ -718,6 +718,45 @@
     dma_wait_idle();
   endtask
 
+  // presetn held over several IPC blocks. The core runs on with the settings in force before it, and only the copy
+  // after the release brings the reset values. Every presetn returns the copy toggle to 0, so the second round meets
+  // the reset after an odd number of copies and the first after an even number.
+  task automatic presetn_held_long(logic [31:0] reference);
+    logic [31:0] value;
+    for (int round = 0; round < 2; round++) begin
+      apb_reset();
+      wait_synced();
+      apb_write(HOLD, 32'h0);
+      wait_synced();
+      apb_write(CTRL, {24'h0, 4'd0, 2'b00, 1'b0, ctrl_value[0]});
+      wait_synced();
+      apb_write(RESEED, 32'h0);
+      wait_synced();
+      if (round == 1) begin
+        apb_write(ENT_TIMEOUT, timeout_value);
+        wait_synced();
+      end
+      wait_ipc_sample(value);
+      wait_ipc_sample(value);
+      if (value != reference) fail($sformatf("presetn round %0d: IPC block took %0d cycles before the reset", round, value));
+
+      fork
+        apb_reset(7000.0);
+        for (int index = 0; index < 4; index++) begin
+          wait_ipc_sample(value);
+          if (value != reference)
+            fail($sformatf("presetn round %0d: IPC block took %0d cycles while presetn was held, %0d before it", round,
+                           value, reference));
+        end
+      join
+      clocks(16);
+      apb_check_settings();
+    end
+    countermeasures_off();
+    apb_write(RESEED, 32'h0);
+    wait_synced();
+  endtask
+
   // A reset of the chosen kind, offset clk cycles after a settings write leaves its access phase.
   task automatic reset_in_transfer(bit core, int offset);
     fork
@@ -803,6 +842,7 @@
     wait_synced();
     wait_ipc_sample(value);
     check_ipc("settings written again after presetn", reference);
+    presetn_held_long(reference);
 
     // each reset in each cycle of a settings transfer
     for (int offset = 0; offset < 16; offset++) begin
