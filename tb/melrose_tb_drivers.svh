@@ -808,62 +808,80 @@
     emit(MRET);
   endfunction
 
-  // A result with latency (data RAM load, key RAM load, multiply) in each slot, read by the next instruction. The
-  // destination holds another value before, so a read that comes too early writes a wrong sum to NVM.
+  // A result with latency (data RAM load, key RAM load, multiply) in each slot and for each destination register, read
+  // by the next instruction. The destination holds another value before, so a read that comes too early writes a wrong
+  // sum to NVM.
   localparam logic [31:0] PRODUCER_DATA = 32'h1000_0700;
   localparam logic [31:0] PRODUCER_KEY = 32'h1800_0100;
   localparam logic [31:0] PRODUCER_LOG = NVM_BASE + 32'h400;
 
+  function automatic logic [31:0] producer_word(bit key, int slot);
+    return key ? 32'h6B20_0000 + 32'(slot * 32'h0203_0011) : 32'h3C1A_0000 + 32'(slot * 32'h0101_0057);
+  endfunction
+
   function automatic void build_producer_program();
-    logic [31:0] value;
-    logic [31:0] factor_a;
-    logic [31:0] factor_b;
+    int candidates [5] = '{T0, T1, T2, T3, T4};
+    int helpers [$];
+    int base;
+    int factor;
+    int consumer;
+    int log_base;
+    int kind;
     int log_offset = 0;
+    logic [31:0] value;
     program_words.delete();
     expect_clear();
-    emit(lui(S1, 32'h3000_0000));
     emit_constant(S0, PRODUCER_DATA);
     emit_constant(S3, PRODUCER_KEY);
-    emit_constant(S2, PRODUCER_LOG);
-
-    // operands
     for (int slot = 0; slot < 4; slot++) begin
-      emit_constant(T0, 32'h3C1A_0000 + 32'(slot * 32'h0101_0057));
+      emit_constant(T0, producer_word(0, slot));
       emit(sw(T0, S0, 4 * slot));
-      emit_constant(T0, 32'h6B20_0000 + 32'(slot * 32'h0203_0011));
+      emit_constant(T0, producer_word(1, slot));
       emit(sw(T0, S3, 4 * slot));
     end
-    factor_a = 32'h0001_2345;
-    factor_b = 32'h0000_6789;
-    emit_constant(A2, factor_a);
-    emit_constant(A3, factor_b);
 
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        emit(addi(A0, ZERO, -1 - slot));
-        for (int index = 0; index < 4; index++) emit(NOP);
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int rd = 1; rd < 32; rd++) begin
+        helpers.delete();
+        foreach (candidates[index]) if (candidates[index] != rd) helpers.push_back(candidates[index]);
+        base = helpers[0];
+        factor = helpers[1];
+        consumer = helpers[2];
+        log_base = helpers[3];
+        kind = (rd + slot) % 3;
+        case (kind)
+          0: emit(lui(base, PRODUCER_DATA));
+          1: emit(lui(base, PRODUCER_KEY));
+          default: begin
+            emit(addi(base, ZERO, 'h5A3 + rd));
+            emit(addi(factor, ZERO, 'h7B1 - slot));
+          end
+        endcase
+        emit(addi(rd, ZERO, -1 - rd));
         align_slot(slot);
         case (kind)
           0: begin
-            emit(lw(A0, S0, 4 * slot));
-            value = 32'h3C1A_0000 + 32'(slot * 32'h0101_0057);
+            emit(lw(rd, base, int'(PRODUCER_DATA[11:0]) + 4 * slot));
+            value = producer_word(0, slot);
           end
           1: begin
-            emit(lw(A0, S3, 4 * slot));
-            value = 32'h6B20_0000 + 32'(slot * 32'h0203_0011);
+            emit(lw(rd, base, int'(PRODUCER_KEY[11:0]) + 4 * slot));
+            value = producer_word(1, slot);
           end
           default: begin
-            emit(r_type(1, A3, A2, 0, A0, 7'h33));
-            value = factor_a * factor_b;
+            emit(r_type(1, factor, base, 0, rd, 7'h33));
+            value = 32'('h5A3 + rd) * 32'('h7B1 - slot);
           end
         endcase
-        emit(add(A1, A0, A0));
-        emit(sw(A1, S2, log_offset));
+        emit(add(consumer, rd, rd));
+        emit(lui(log_base, PRODUCER_LOG));
+        emit(sw(consumer, log_base, int'(PRODUCER_LOG[11:0]) + log_offset));
         expect_write(PRODUCER_LOG + 32'(log_offset), value + value);
         log_offset += 4;
       end
     end
 
+    emit(lui(S1, 32'h3000_0000));
     emit(sw(ZERO, S1, 0));
     expect_write(32'h3000_0000, 0);
     emit(jal(ZERO, 0));
