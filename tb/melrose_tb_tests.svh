@@ -749,6 +749,8 @@
                            value, reference));
         end
       join
+
+      // APB reads return zero until the release has passed the pclk synchroniser.
       clocks(16);
       apb_check_settings();
     end
