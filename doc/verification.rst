@@ -33,7 +33,10 @@ stores     merge stores back to back on every bank (DR-1), subordinate writes
            aimed at a word under a core sub-word store (DR-2), subordinate
            traffic on a bank the core loads from (DR-5)
 hazards    divide and manager-load destinations overwritten by later slots
-           (DR-3, DR-4), three manager loads in a row (second review, case 2)
+           (DR-3, DR-4), three manager loads in a row (second review, case 2),
+           a data RAM load, key RAM load or multiply into every register from
+           every slot, read by the next instruction, oldest first and with
+           the countermeasures on
 alarms     events two cycles apart, each reset alone with alarms pending (DR-6),
            an event right after a clear (second review, case 6), ``ALARM``
            cleared only by its own offset
@@ -49,7 +52,9 @@ resets     each reset alone in mid-traffic, at its minimum length, both
            access in the first cycle after each reset, settings written an
            even and an odd number of times (DR-7), ``RUN`` written during a
            core reset (second review, case 5), test-mode clears and key RAM
-           blocking (second review, case 4)
+           blocking (second review, case 4), ``presetn`` held over four IPC
+           blocks after an even and an odd number of settings copies, with
+           the settings in force unchanged until the copy after it
 timing     hold and dummy rates measured against their probabilities, holds at
            rate 8 costing exactly one cycle in eight, two boots giving
            different timing
@@ -64,19 +69,75 @@ modules and 17 of 20 in control logic on the base (bars 26 and 14), and the
 runs together covered 99.94 % of the RTL's lines and 99.82 % of its
 branches. The one line never reached is the ALU's default result select.
 
-Mutants that survived on the base in r06:
+After the redirect was moved off the stage clock-gate enables (commit
+``c8a4f9b``) we ran ``signoff run signoff/melrose_base.toml --only
+bench,mutants`` and the same for the final revision with the bench of that
+commit (before below). We then added the producer sweep of the hazards run
+and the long ``presetn`` of the resets run, and ran ``--only
+bench,mutants,coverage`` on both revisions (after). Each new part fails on
+the mutant it was written for, applied by hand to a copy of the RTL, and
+passes on the RTL. Only the first shows in the figures, because the sign-off
+command's form of the second mutant is narrower (see Survivors).
 
-- a dummy that writes every shadow entry (``melrose_shadow.sv``). Shadow
-  contents never reach a port, so this changes power only.
-- a stuck bit in the Xorshift step and the word condition of the generator
-  index (``melrose_rng.sv``). The random pattern still passes the rate
-  checks, and its exact values cannot be predicted at the ports. The second
-  picks the same generator index either way.
-- the APB domain's running indication stuck at 1 (``melrose_reset.sv``), a
-  stuck bit in the issue window's third-slot rotation and the
-  destination-pending mark of the issued slot (``melrose_issue.sv``), and a
-  replay ready condition (``melrose.sv``). Why the runs miss these has not
-  been analysed yet, and each still needs a test.
+===================================  ==============  ==============
+figure                               base            final
+===================================  ==============  ==============
+mutants caught, all modules, before  26 of 30        26 of 30
+mutants caught, all modules, after   26 of 30        26 of 30
+control mutants caught, before       17 of 20        17 of 20
+control mutants caught, after        18 of 20        18 of 20
+lines covered, after                 99.94 %         99.94 %
+branches covered, after              99.83 %         99.83 %
+===================================  ==============  ==============
+
+The two new parts add about 13,700 cycles to the twelve runs (hazards from
+10,325 to 21,129, resets from 74,556 to 77,455), or 0.16 s of 3.5 s of
+simulation.
+
+Survivors
+~~~~~~~~~
+
+The same six mutants survive on both revisions. None of them is shown
+equivalent, and each needs the test or the decision given here.
+
+- The APB running indication stuck at 1 where it clears the ``clk`` half of
+  both crossings (``melrose_reset.sv``). Synthesis reads the copy take, the
+  copy commit and the alarm send straight from the running indication, so
+  they still wait for the APB reset and the settings in force do not change.
+  The difference left is an alarm transfer whose acknowledge the ``clk`` half
+  has sampled one cycle before it sees ``presetn``. The design sends it
+  again, and the mutant drops it. In the two or three cycles after that the
+  design drops the event as well, because the ``pclk`` half has taken it but
+  not yet set ``ALARM``. A simulation that read ``ALARM`` inside the design at
+  the reset showed this for ``presetn`` 16 to 18 ``clk`` cycles after the
+  alarm pulse, against the interface rule that no event is lost. A bench test
+  can only require the bit after such a reset once the specification bounds
+  the cycle up to which a transfer is sent again, and that rule has to be
+  settled with the design first.
+- A stuck bit in generator 1's Xorshift step (``melrose_rng.sv``). It changes
+  the exact dummy and pick sequence but no rate and no result. A test needs a
+  bit-exact expander model in the bench, and so a specification of which
+  state word each entropy word goes into and of the cycle in which a reseed
+  is applied. The bench could then offer generator 1 a reseed equal to its
+  state and expect alarm 5.
+- Shadow entry 0 written in every cycle (``melrose_shadow.sv``). Shadow
+  contents only feed dummy operands, and every dummy unit is constant-time,
+  so neither results nor timing change. No port can show it, only power.
+- Bit 0 of one pairwise residue (digits 4 and 5) in the rank among three
+  ready slots (``melrose_issue.sv``). The residue of the 26-bit draw stays
+  uniform to about one part in ten million, so the pick rates do not move. As
+  with the Xorshift bit, only an exact model of the random stream can see it.
+- The replay select taken without the replay ready term (``melrose.sv``).
+  With no access parked, execute then loads a bubble with the replay fields
+  instead of the decoded ones. Its valid bit is 0 either way, and every use
+  of those fields we found is gated by the valid bit or a fire. The bench's
+  output of all twelve runs, cycle counts included, is the same with and
+  without the change. A test would need a path that reads an invalid
+  execute stage, and we know of none.
+- The word condition of the generator index inverted (``melrose_rng.sv``).
+  The index is then loaded at words 0 to 2 of a generator instead of at word
+  3. Words are always taken in order from word 0 after ``rst_n``, so the index
+  at the apply is the same, and no input sequence can tell the two apart.
 
 Not covered
 -----------
