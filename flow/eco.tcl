@@ -95,11 +95,41 @@ foreach pin [violating_pins input] {
   }
 }
 
+# PORT BUFFERS
+# The scan chains are stitched after the flow buffers its ports, so a scan
+# port can meet a register with nothing between them (scan_in[0],
+# scan_in[7] and scan_out[5] in r07). Each port whose net reaches anything
+# but a buffer or a diode gets a buffer: an input port drives only the new
+# buffer, and an output port is driven by one of its own.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+        && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    puts "Port buffer on [$bterm getName]"
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 \
+        -buffer_name eco_port -net_name eco_port_net
+    } else {
+      insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell sg13g2_buf_2 \
+        -buffer_name eco_port -net_name eco_port_net
+    }
+  }
+}
+
 # Buffer removal is left out, so that setup repair cannot take back the
 # buffers placed for the limits. With 100 passes, as in the flow, the repair
 # of the final revision of r06 ended still gaining (-2.38 to -1.01 ns in 17
-# seconds), so this round gets more.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(MELROSE_SETUP_TNS_PERCENT) \
+# seconds), so this round gets more. Every failing endpoint is worked on:
+# on the worst one alone the repair of r07 stopped after 21 passes on a path
+# it could not mend and left a 1.8 ns slew on a clock gate enable.
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 report_corners repaired
