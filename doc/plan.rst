@@ -671,13 +671,15 @@ less the macro area of 1.056 mm2. The final revision adds about 8 % of logic,
 so 52 % in the base gives 52 x 1.08 = 56 % in the final revision in the same
 outline. No other definition lets the two targets agree.
 
-The outline is 2048 x 1280 um (1.6:1). Routed, the base fills 54.7 %
-(822,408 um2) and the final revision 56.5 % (850,001 um2) in it (run r06).
-The final drop measures about 3.4 % of cell area rather than 8 %, so 52 % in
-the base and 56 % in the final revision cannot both hold in one outline. An
-outline of 2080 x 1300 um would give 51.9 % and 53.6 %. The estimate of
-1950 x 1220 um gave 54 % in the base at placement (run r01), before the
-clock tree, hold and repair cells.
+The outline is 2080 x 1300 um (1.6:1). It was fixed from the base's routed
+cell area in run r06 (822,408 um2), which fills 51.9 % of it, and the final
+revision of that run (850,001 um2) fills 53.6 %. The final drop measures
+about 3.4 % of cell area rather than 8 %, so 52 % in the base and 56 % in the
+final revision cannot both hold in one outline, and the base's target set
+it. In run r07 the base fills @BASE@ and the final revision @FINAL@. Runs
+r04 to r06 used 2048 x 1280 um, and the first estimate of 1950 x 1220 um gave
+54 % in the base at placement (run r01), before the clock tree, hold and
+repair cells.
 
 The core is at least as wide as a row of four macros and its three channels,
 4 x 416.64 + 3 x 30 = 1,756.56 um. The three code and data rows stack up to

@@ -6,9 +6,10 @@ tune_sram_branch
 
 # SINKS ON TRUNK NETS
 # The tree builder hangs a few registers straight on a net that also feeds
-# four or more leaf buffers across a wide area, where the clock-pin slew
-# reached 447 ps at typical (r06). Each such group of sinks gets a leaf
-# buffer of its own: 14 groups on the base of r06. The buffer is made in the
+# leaf buffers across a wide area, where the clock-pin slew reached 447 ps
+# at typical (r06, seven leaf buffers) and 342 ps (r07, three). Each such
+# group of sinks gets a leaf buffer of its own: 13 groups on the base of r07
+# with four leaf buffers or more. The buffer is made in the
 # database, as the SRAM branch is, since insert_buffer stopped here on
 # EST-0104 after the branch's edits (r07).
 set trunk_sinks 0
@@ -24,7 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
       lappend sinks $iterm
     }
   }
-  if {$buffers >= 4 && [llength $sinks] > 0} {
+  if {$buffers >= 2 && [llength $sinks] > 0} {
     set leaf_net [odb::dbNet_create [ord::get_db_block] clknet_sink_[incr trunk_sinks]]
     $leaf_net setSigType CLOCK
     set x 0
