@@ -14,11 +14,13 @@ log_cmd global_route -start_incremental
 
 # PARASITICS
 # The sign-off command's own extraction of this database is read for each
-# corner over the global route estimate, which stays in use only for the
-# nets that the resizer changes. Without it the resizer would time a
-# changed net with no wire. The flow's extraction read setup about 0.5 ns
-# better than sign-off (r06).
-log_cmd estimate_parasitics -global_routing
+# corner over the placement estimate, which stays in use only for the nets
+# that the resizer changes. Without it the resizer would time a changed net
+# with no wire. The flow's extraction read setup about 0.5 ns better than
+# sign-off (r06). The global route estimate is not used: after a first
+# repair round the guides miss the antenna diodes added since, and the
+# resizer stops on RSZ-0074 (r07).
+log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
@@ -61,7 +63,7 @@ foreach net [$block getNets] {
   }
 }
 
-# A changed net is timed on its global route. On most nets that reads more
+# A changed net is timed on an estimate. On most nets that reads more
 # wire capacitance than extraction, but on the nets over the limit it read
 # a third less (r05), so slew and capacitance are repaired with a margin.
 log_cmd repair_design -slew_margin 20 -cap_margin 20
