@@ -101,15 +101,20 @@ foreach pin [violating_pins input] {
 # The scan chains are stitched after the flow buffers its ports, so a scan
 # port can meet a register with nothing between them (scan_in[0],
 # scan_in[7] and scan_out[5] in r07). Each port whose net reaches anything
-# but a buffer or a diode gets a buffer: an input port drives only the new
-# buffer, and an output port is driven by one of its own.
+# but a buffer, a delay cell or a diode gets a buffer: an input port drives
+# only the new buffer, and an output port is driven by one of its own.
+# Ports held by a tie cell are left alone.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-        && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      set bare 0
+      break
+    }
+    if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} $master]} {
       set bare 1
     }
   }
