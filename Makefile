@@ -12,9 +12,9 @@ rtl_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; pri
   designs/$(1).json))
 
 # ORFS
-# The flow ends with the second post-route repair round, which writes the
-# variant eco2. Views, reports and sign-off read that variant.
-VARIANT ?= eco2
+# The flow ends with the post-route repair, which writes the variant eco.
+# Views, reports and sign-off read that variant.
+VARIANT ?= eco
 work_home = $(BUILD_DIR)/$(1)
 results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/base
 final = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(VARIANT)
@@ -29,7 +29,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 help:
 	@echo "make synth-REVISION | floorplan-REVISION | place-REVISION | cts-REVISION | grt-REVISION | route-REVISION"
-	@echo "     gds-REVISION | eco-REVISION | eco2-REVISION | views-REVISION | clock-report-REVISION | signoff-REVISION | image-REVISION"
+	@echo "     gds-REVISION | eco-REVISION | views-REVISION | clock-report-REVISION | signoff-REVISION | image-REVISION"
 	@echo "     early-REVISION | ci-place | signoff"
 	@echo "REVISION: $(REVISIONS)"
 
@@ -86,35 +86,24 @@ $(addprefix views-,$(REVISIONS)): views-%:
 	ls -l $(call views_dir,$*)
 
 # POST-ROUTE REPAIR
-# Two repair rounds on the routed database, each written as a flow variant
-# and finished by the stock final steps: eco from base, then eco2 from eco.
-# The base results stay as they are. Each round times the nets with the
-# sign-off command's extraction of the database it starts from, at the slow
-# and fast corners. The command's verdict on that run is not read here, only
-# its parasitics. In r07 the nets that the first round changed read up to
-# 1 ns worse in sign-off than on their global route, so a second round
-# repairs them on extracted parasitics.
-variant_results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(2)
-pre_eco_parasitics = $(BUILD_DIR)/signoff_pre_$(2)/$(1)/parasitics
-define eco_round
-	-signoff run signoff/$(1).toml --only parasitics -D build=$(BUILD_DIR) -D variant=$(2) \
-	  --out $(BUILD_DIR)/signoff_pre_$(3)/$(1)
-	test -s $(call pre_eco_parasitics,$(1),$(3))/slow_1p08V_125C.spef
-	test -s $(call pre_eco_parasitics,$(1),$(3))/fast_1p32V_m40C.spef
-	$(call orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_DB=$(call variant_results,$(1),$(2))/6_final.odb \
-	  ECO_SPEF_SLOW=$(call pre_eco_parasitics,$(1),$(3))/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(call pre_eco_parasitics,$(1),$(3))/fast_1p32V_m40C.spef
-	cp $(call variant_results,$(1),$(3))/6_1_fill.sdc $(call variant_results,$(1),$(3))/6_final.sdc
-	$(call orfs,$(1)) FLOW_VARIANT=$(3) do-6_report do-gds
-endef
-
-.PHONY: $(addprefix eco-,$(REVISIONS)) $(addprefix eco2-,$(REVISIONS))
+# One repair round on the routed database, written as the flow variant eco
+# and finished by the stock final steps. The base results stay as they are.
+# The repair times the nets with the sign-off command's extraction of
+# 6_final.odb at the slow and fast corners. The command's verdict on that
+# run is not read here, only its parasitics. A second round on the first
+# round's extraction made r07 worse, since the nets that it changed were
+# timed on placement estimates, and was dropped.
+eco_results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/eco
+eco_parasitics = $(BUILD_DIR)/signoff_pre_eco/$(1)/parasitics
+.PHONY: $(addprefix eco-,$(REVISIONS))
 $(addprefix eco-,$(REVISIONS)): eco-%: gds-%
-	$(call eco_round,$*,base,eco)
-
-$(addprefix eco2-,$(REVISIONS)): eco2-%:
-	$(call eco_round,$*,eco,eco2)
+	-signoff run signoff/$*.toml --only parasitics -D build=$(BUILD_DIR) -D variant=base --out $(BUILD_DIR)/signoff_pre_eco/$*
+	test -s $(call eco_parasitics,$*)/slow_1p08V_125C.spef && test -s $(call eco_parasitics,$*)/fast_1p32V_m40C.spef
+	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_DB=$(call results,$*)/6_final.odb ECO_SPEF_SLOW=$(call eco_parasitics,$*)/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(call eco_parasitics,$*)/fast_1p32V_m40C.spef
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # SUPPLY FEED POINTS
 # Prints the [power] sources of the sign-off configuration for the current
@@ -138,7 +127,7 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 signoff:
 	status=0; \
 	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory eco-$$revision eco2-$$revision views-$$revision clock-report-$$revision || status=1; \
+	  $(MAKE) --no-print-directory eco-$$revision views-$$revision clock-report-$$revision || status=1; \
 	done; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \

@@ -14,13 +14,11 @@ log_cmd global_route -start_incremental
 
 # PARASITICS
 # The sign-off command's own extraction of this database is read for each
-# corner over the placement estimate, which stays in use only for the nets
-# that the resizer changes. Without it the resizer would time a changed net
-# with no wire. The flow's extraction read setup about 0.5 ns better than
-# sign-off (r06). The global route estimate is not used: after a first
-# repair round the guides miss the antenna diodes added since, and the
-# resizer stops on RSZ-0074 (r07).
-log_cmd estimate_parasitics -placement
+# corner over the global route estimate, which stays in use only for the
+# nets that the resizer changes. Without it the resizer would time a
+# changed net with no wire. The flow's extraction read setup about 0.5 ns
+# better than sign-off (r06).
+log_cmd estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
@@ -63,7 +61,7 @@ foreach net [$block getNets] {
   }
 }
 
-# A changed net is timed on an estimate. On most nets that reads more
+# A changed net is timed on its global route. On most nets that reads more
 # wire capacitance than extraction, but on the nets over the limit it read
 # a third less (r05), so slew and capacitance are repaired with a margin.
 log_cmd repair_design -slew_margin 20 -cap_margin 20
@@ -100,10 +98,11 @@ foreach pin [violating_pins input] {
 # PORT BUFFERS
 # The scan chains are stitched after the flow buffers its ports, so a scan
 # port can meet a register with nothing between them (scan_in[0],
-# scan_in[7] and scan_out[5] in r07). Each port whose net reaches anything
-# but a buffer, a delay cell or a diode gets a buffer: an input port drives
-# only the new buffer, and an output port is driven by one of its own.
-# Ports held by a tie cell are left alone.
+# scan_in[7], scan_out[5] and scan_out[7] in r07). Each port whose net
+# reaches anything but a buffer, a delay cell or a diode gets a buffer: an
+# input port drives only the new buffer, and an output port is driven by
+# one of its own. Ports held by a tie cell are left alone. This step ran in
+# the second repair round of r07 only, which was not kept.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -133,10 +132,8 @@ foreach bterm [$block getBTerms] {
 # Buffer removal is left out, so that setup repair cannot take back the
 # buffers placed for the limits. With 100 passes, as in the flow, the repair
 # of the final revision of r06 ended still gaining (-2.38 to -1.01 ns in 17
-# seconds), so this round gets more. Every failing endpoint is worked on:
-# on the worst one alone the repair of r07 stopped after 21 passes on a path
-# it could not mend and left a 1.8 ns slew on a clock gate enable.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
+# seconds), so this round gets more.
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(MELROSE_SETUP_TNS_PERCENT) \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 report_corners repaired
