@@ -650,6 +650,9 @@ logic.
 - The fetch channel between rows A and B is 100 um high. At 80 um it
   overflowed in global route on Metal3 and Metal5 (run r02).
 - Halos are small on pin edges, where the capture logic must sit.
+- Every SRAM input and every gate that an SRAM output drives has an antenna
+  diode beside it, placed before global route. The SRAM abstracts carry no
+  antenna values, so the router's own antenna check cannot see these nets.
 
 Both revisions read one floorplan script, so the outline, the pins and the
 macros are equal by construction, and a script compares them between the two
@@ -676,7 +679,7 @@ cell area in run r06 (822,408 um2), which fills 51.9 % of it, and the final
 revision of that run (850,001 um2) fills 53.6 %. The final drop measures
 about 3.4 % of cell area rather than 8 %, so 52 % in the base and 56 % in the
 final revision cannot both hold in one outline, and the base's target set
-it. In run r07 the base fills @BASE@ and the final revision @FINAL@. Runs
+it. In run r07 the base fills 50.9 % and the final revision 53.8 %. Runs
 r04 to r06 used 2048 x 1280 um, and the first estimate of 1950 x 1220 um gave
 54 % in the base at placement (run r01), before the clock tree, hold and
 repair cells.

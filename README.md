@@ -4,31 +4,35 @@ Melrose-CPU is the side-channel-hardened RV32IM core of a contact and NFC
 secure element, implemented in IHP SG13G2 for 122.04 MHz. Fetch reads bundles
 of four instructions, issue picks independent ones in random order and injects
 dummy operations on random data, and any pipeline stage can be held for one
-cycle. It is delivered in two revisions in one outline of 2048 x 1280 um:
+cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions. The design is not signed off.
 
-![base revision routed, run r06](runs/img/r06_base_routed.png)
+![base revision routed and repaired, run r07](runs/img/r07_base_routed.png)
 
 ## Targets and results
 
-The RTL is frozen at commit `f2e267f`, and the bench figures are from it.
-Layout figures come from run r06 (`runs/r06_clean_route_and_whole_signoff.rst`),
-built from commits `79a8417` (base) and `8527559` (final) on that RTL. "Repaired"
-is the database after the post-route repair stage.
+The RTL was frozen at commit `f2e267f`. One change followed, with its reason
+from the sign-off reports of run r06: commit `c8a4f9b` keeps the code RAM
+redirect off the stage clock-gate enables. Bench figures are from that RTL
+with the bench of the current commit. Layout figures come from run r07
+(`runs/r07_outline_and_two_repair_rounds.rst`), built from commit `3861b69`
+on that RTL, and are the command's on the database after the post-route
+repair stage.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | -0.18 ns placed; -1.44 ns in sign-off, repaired | -0.32 ns placed; -5.00 ns in sign-off, before repair | r06 |
-| hold at slow and fast | WNS >= 0 | passes in sign-off, repaired | -0.087 ns at fast in sign-off, before repair | r06 |
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | -0.27 ns placed; -1.71 ns in sign-off | -0.46 ns placed; -2.19 ns in sign-off | r07 |
+| hold at slow and fast | WNS >= 0 | +0.034 ns | +0.027 ns | r07 |
 | throughput, independent code, countermeasures off | 1000 permille | 1000 | 1000 | bench `workload` |
 | taken branch to first issue of target | <= 5 cycles | 5 | 5 | bench `latency` |
 | load to dependent issue | <= 4 cycles | 3 | 3 | bench `latency` |
-| size, placed instances (plan) | about 30,000 / 32,500 | 44,230 placed, 30,924 logic cells | 46,760 placed, 32,717 logic cells | r06 |
-| utilization in one outline | 52 % / 56 % | 54.7 % | 56.5 % | r06 |
-| static IR drop per rail | <= 3 % | 0.16 % | 0.13 % | r06 |
-| DRC, LVS | clean | clean | clean | r06 |
-| port budgets (AHB 3.7, entropy 3.3, irq/alarm 2.9, APB 15, scan 10 ns) | met | sdc and constrained pass | sdc and constrained pass | r06 |
+| size (plan: about 30,000 / 32,500 instances) | reported | 44,540 placed, 30,249 logic cells | 47,967 placed, 32,084 logic cells | r07 |
+| utilization in one outline | 52 % / 56 % | 50.9 % | 53.8 % | r07 |
+| SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.637 ns | 0.823 ns | r07 |
+| static IR drop per rail | <= 3 % | 0.18 % | 0.17 % | r07 |
+| DRC, LVS | clean | clean | clean | r07 |
+| port budgets (AHB 3.7, entropy 3.3, irq/alarm 2.9, APB 15, scan 10 ns) | met | sdc and constrained pass | sdc and constrained pass | r07 |
 
 ## Status
 
@@ -36,46 +40,49 @@ Closed:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table
   (`doc/design_review.rst`, DR-1 to DR-18), integration and verification notes.
-- Full-size RTL of both revisions, frozen at `f2e267f`. Later RTL changes need
-  a reason from a report, a review or a failing test. All twelve bench runs
-  pass on both revisions; mutants 26 of 30 and 17 of 20 in control logic
-  (bars 26 and 14); coverage 99.94 % of lines and 99.82 % of branches.
-- Floorplan, pins, power grid, scan (8 chains), clock tree with the early SRAM
-  branch, and detailed route to zero violations on both revisions (r06). CI
+- Full-size RTL of both revisions. All twelve bench runs pass on both
+  revisions; mutants 26 of 30 and 18 of 20 in control logic (bars 26 and
+  14); coverage 99.94 % of lines and 99.83 % of branches.
+- Floorplan in the 2080 x 1300 um outline, pins, power grid, scan (8
+  chains), clock tree with the early SRAM branch, antenna diodes beside the
+  SRAM pins, detailed route to zero violations and GDS on both revisions,
+  and the post-route repair on the sign-off command's parasitics (r07). CI
   runs the bench, mutants and coverage, the base through global placement
   with its checks, and the early sign-off of both levels.
-- Placed setup within the 5 % target (-0.41 ns) on both revisions (r06).
-- The sign-off command ran whole on both routed revisions (r06). Placement,
-  routing, antenna, DRC, LVS, grid, IR drop, power, structure, crossings,
-  equivalence, RTL match and gate-level simulation pass on the base.
+- The sign-off command ran whole on both repaired revisions (r07).
+  Placement, routing, antenna, DRC, LVS, grid, IR drop, power, structure,
+  crossings, equivalence, RTL match, gate-level simulation, bench, coverage
+  and mutants pass on both; the clock check passes on the base.
 - Own checks (`make own-checks`): scan shift through every chain, the
-  four-state reset check, the floorplan comparison of both revisions, and the
-  layout check. The design is flat, so no flat-timing script applies.
+  four-state reset check, the floorplan comparison of both revisions, the
+  layout check and a stricter antenna deck on the GDS. The design is flat,
+  so no flat-timing script applies. Results of r07 are in the run record.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup timing: -1.44 ns in sign-off on the repaired base, worst on the code
-  RAM redirect path. The flow's nominal extraction reads about 0.5 ns better
-  than the sign-off command's max RC at slow.
-- Electrical: 26 slew and 24 capacitance pins over their limits on the
-  repaired base.
-- SRAM clock advance: 0.567 ns (base) and 0.650 ns (final) ahead of the
-  register mean at slow after routing, against the plan's 0.7 to 0.9 ns, and
-  the 14 SRAM clock pins spread over up to 0.54 ns.
-- Clock-pin slew at typical: 7 register clock pins over 150 ps (447 ps), fixed
-  in the flow since and not yet rebuilt.
-- Utilization: the base fills 54.7 % against 52 %. The final drop adds about
-  3.4 % of cell area, not 8 %, so 52 % and 56 % cannot both hold in one
-  outline; 2080 x 1300 um would give 51.9 % and 53.6 %. The sign-off
-  configuration holds the current outline as a goal on die area
-  (2,621,440 um2), to be moved with the outline.
-- The repair stage stops on the final revision: after antenna repair the
-  detailed router refuses the global routes as congested (DRT-0352), so `make
-  signoff` stops there too. The final revision's sign-off figures are from
-  the database before repair (setup -5.00 ns, hold -0.087 ns, 389 slew and
-  203 capacitance pins over).
-- `runs/signoff.csv` is not yet written (`--record`).
-- Surviving mutants without a test yet: see `doc/verification.rst`.
+- Setup timing in sign-off: -1.71 ns on the base (operand forwarding into
+  the multiplier) and -2.19 ns on the final revision (pipeline hold into a
+  register-file clock-gate enable). Both worst paths run through small
+  buffers that drive 250 to 310 fF with up to 1.9 ns of slew, which the
+  repair, working on the worst endpoint only, left as they were. Before the
+  repair the final revision's worst path was the AHB write data, which runs
+  from the north pins straight to the code RAMs in the south rows, against
+  the plan's rule that no port reaches a macro pin without a register.
+- Electrical: 13 slew and 9 capacitance pins over their limits on the base,
+  2 and 7 on the final revision; four scan ports on the base and three on
+  the final revision meet a register with no port buffer. The repair stage
+  buffers such ports since, not yet rebuilt.
+- Clock-pin slew at typical on the final revision: 4 register clock pins
+  over 150 ps (342 ps). Fixed in the flow since, not yet rebuilt.
+- SRAM clock advance on the base: 0.637 ns against 0.7 to 0.9 ns, and the 14
+  SRAM clock pins spread over 0.40 ns.
+- Utilization of the final revision: 53.8 % against 56 %. The final drop
+  adds about 6 % of cell area, not 8 %, so 52 % and 56 % cannot both hold in
+  one outline, and the outline follows the base.
+- An alarm event can be lost when `presetn` falls 16 to 18 `clk` cycles
+  after it (seen in a simulation that read the design's state, not in a
+  bench run); see `doc/verification.rst`. No bench test holds it yet.
+- Surviving mutants without a test: see `doc/verification.rst`.
 
 ## Tools
 
