@@ -57,17 +57,25 @@ $(addprefix gds-,$(REVISIONS)): gds-%:
 
 # CLOCK TREE FIGURES
 # After the tree from the CTS database, and after routing from the final
-# database with its extracted parasitics. The SRAM pin timing (code RAM
-# redirect path, hold at every SRAM input) goes to a report of its own.
+# database with its extracted parasitics, in each mode at each corner, one
+# corner a session. The SRAM pin timing (code RAM redirect path, hold at
+# every SRAM input) goes to a report of its own.
+CLOCK_MODES = func shift
+CLOCK_CORNERS = slow typ fast
 $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 	if [ -f $(call final,$*)/6_final.odb ]; then \
-	  db=$(call final,$*)/6_final.odb; spef=$(call final,$*)/6_final.spef; report=6_final_clock.rpt; \
+	  db=$(call final,$*)/6_final.odb; spef=$(call final,$*)/6_final.spef; stage=6_final; \
 	else \
-	  db=$(call results,$*)/4_cts.odb; spef=; report=4_cts_clock.rpt; \
+	  db=$(call results,$*)/4_cts.odb; spef=; stage=4_cts; \
 	fi; \
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	  CLOCK_DB=$$db CLOCK_SPEF=$$spef CLOCK_REPORT=$(call reports,$*)/$$report MELROSE_SCAN_FREE=0 >/dev/null && \
-	  cat $(call reports,$*)/$$report && grep "setup WNS\|^code RAM\|^SRAM inputs" $(call logs,$*)/clock_report.log
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  report=$(call reports,$*)/$${stage}_$${mode}_$${corner}_clock.rpt; \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_report_$${mode}_$${corner} \
+	    CORNERS=$$corner MELROSE_SDC=$(CURDIR)/constraints/melrose_$$mode.sdc \
+	    CLOCK_DB=$$db CLOCK_SPEF=$$spef CLOCK_REPORT=$$report MELROSE_SCAN_FREE=0 >/dev/null || exit 1; \
+	  echo "== $$mode $$corner"; cat $$report; \
+	  grep "setup WNS\|^code RAM\|^SRAM inputs" $(call logs,$*)/clock_report_$${mode}_$${corner}.log; \
+	done; done
 
 # HAND-OFF VIEWS
 views_dir = $(BUILD_DIR)/$(1)/views

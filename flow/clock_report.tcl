@@ -1,7 +1,8 @@
 # CLOCK TREE FIGURES
-# Register latency and skew for each clock, and the SRAM branch offset
-# against the register mean, at both corners. Latencies are the midpoint of
-# early and late, as the port budgets count them.
+# Register latency and skew for each clock, the SRAM branch offset against
+# the register mean and the worst clock slew. Latencies are the midpoint of
+# early and late, as the port budgets count them. The figures are read with
+# one corner loaded, since with several a latency mixes their delays.
 source /opt/signoff/sdc.tcl
 
 proc summary {values} {
@@ -15,7 +16,7 @@ proc report_clock_tree {file} {
   set sram_pins [get_pins */A_CLK]
   set lines {}
   lappend lines [format "%-6s %-6s %7s %8s %8s %8s %8s" clock corner sinks min_ns max_ns mean_ns skew_ns]
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     foreach clock {clk pclk} {
       set times {}
       dict for {pin corners} [dict get $latencies $clock] {
@@ -37,10 +38,14 @@ proc report_clock_tree {file} {
       [expr {$mean(clk,$corner) - $sram_mean}] [expr {$mean(clk,$corner) - $high}] [expr {$mean(clk,$corner) - $low}]]
   }
 
-  # Worst slew over both corners at every sink and at every pin of the tree.
+  # Worst slew at every sink and at every pin of the tree.
   set worst_sink 0.0
+  set worst_pin ""
   foreach pin [concat [all_registers -clock_pins] $sram_pins] {
-    set worst_sink [expr {max($worst_sink, [get_property $pin slew_max])}]
+    if {[get_property $pin slew_max] > $worst_sink} {
+      set worst_sink [get_property $pin slew_max]
+      set worst_pin [get_full_name $pin]
+    }
   }
   set worst_tree 0.0
   foreach net [get_nets -hierarchical *] {
@@ -49,7 +54,8 @@ proc report_clock_tree {file} {
       set worst_tree [expr {max($worst_tree, [get_property $pin slew_max])}]
     }
   }
-  lappend lines [format "Worst clock-pin slew %.3f ns, worst slew in the tree %.3f ns" $worst_sink $worst_tree]
+  lappend lines [format "Worst clock-pin slew %.3f ns (%s), worst slew in the tree %.3f ns" \
+    $worst_sink $worst_pin $worst_tree]
 
   set stream [open $file w]
   puts $stream [join $lines \n]

@@ -29,23 +29,23 @@ foreach corner $::env(CORNERS) {
 }
 
 # SRAM PIN TIMING
-# The code RAM redirect path (address and enables at slow) and the hold at
-# every SRAM input at slow and fast.
+# The code RAM redirect path (address and enables, setup) and the hold at
+# every SRAM input, at the corner loaded.
 set sram_report [string map {_clock.rpt _sram.rpt} $::env(CLOCK_REPORT)]
 set code_inputs [get_pins -quiet {u_mem.u_code_*.u_macro/A_ADDR* u_mem.u_code_*.u_macro/A_MEN u_mem.u_code_*.u_macro/A_REN u_mem.u_code_*.u_macro/A_WEN}]
 set sram_inputs [get_pins -quiet {u_mem.*.u_macro/A_ADDR* u_mem.*.u_macro/A_DIN* u_mem.*.u_macro/A_BM* u_mem.*.u_macro/A_MEN u_mem.*.u_macro/A_REN u_mem.*.u_macro/A_WEN}]
 if {[llength $code_inputs] != 96 || [llength $sram_inputs] != 1062} {
   error "SRAM pins: [llength $code_inputs] code RAM inputs of 96, [llength $sram_inputs] SRAM inputs of 1062"
 }
-report_checks -to $code_inputs -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
-  -format full_clock_expanded -digits 3 > $sram_report
-foreach corner {slow fast} {
+set stream [open $sram_report w]
+close $stream
+foreach corner $::env(CORNERS) {
+  report_checks -to $code_inputs -path_delay max -corner $corner -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 >> $sram_report
   report_checks -to $sram_inputs -path_delay min -corner $corner -group_path_count 3 -endpoint_path_count 1 \
     -format full_clock_expanded -digits 3 >> $sram_report
-}
-set paths [find_timing_paths -to $code_inputs -path_delay max -corner slow]
-puts [format "code RAM inputs, setup at slow: %.3f ns" [get_property [lindex $paths 0] slack]]
-foreach corner {slow fast} {
+  set paths [find_timing_paths -to $code_inputs -path_delay max -corner $corner]
+  puts [format "code RAM inputs, setup at %s: %.3f ns" $corner [get_property [lindex $paths 0] slack]]
   set paths [find_timing_paths -to $sram_inputs -path_delay min -corner $corner]
   puts [format "SRAM inputs, hold at %s: %.3f ns" $corner [get_property [lindex $paths 0] slack]]
 }
