@@ -167,3 +167,39 @@ that the run did not reach.
      - 46,760
      - 850,001 um2, 56.5 %
      - ``r06_clean_route_and_whole_signoff.rst``
+   * - r07
+     - base, repaired
+     - 3861b69
+     - repair stage, GDS; sign-off whole
+     - -1.711
+     - -1116
+     - 0.034
+     - 0
+     - 0
+     - 44,540
+     - 805,423 um2, 50.9 %
+     - ``r07_outline_and_two_repair_rounds.rst``
+   * - r07
+     - final, repaired
+     - 3861b69
+     - repair stage, GDS; sign-off whole
+     - -2.191
+     - -804
+     - 0.027
+     - 0
+     - 0
+     - 47,967
+     - 852,603 um2, 53.8 %
+     - ``r07_outline_and_two_repair_rounds.rst``
+   * - r07
+     - base, second round
+     - 1885c2d
+     - second repair round, GDS; sign-off timing only (dropped)
+     - -3.519
+     - -2104
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``r07_outline_and_two_repair_rounds.rst``

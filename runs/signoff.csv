@@ -1,0 +1,39 @@
+name,figure,value
+melrose_base,bench_branch_cycles,5
+melrose_base,bench_cycles,49397
+melrose_base,bench_ipc_permille,1000
+melrose_base,bench_load_use_cycles,3
+melrose_base,bench_mix_end_ns,439010
+melrose_base,bench_mix_start_ns,49209
+melrose_base,cell_area_um2,816043
+melrose_base,core_area_um2,2.63932e+06
+melrose_base,die_area_um2,2.704e+06
+melrose_base,excepted_endpoints,602
+melrose_base,exceptions,17
+melrose_base,hold_slack_ns,0.034164
+melrose_base,max_delays_ns,39.444
+melrose_base,period_ns,8.194
+melrose_base,power_mw,72.4222
+melrose_base,setup_slack_ns,-1.71149
+melrose_base,synth_cells,41965
+melrose_base,timed_endpoints,34267
+melrose_base,wire_length_um,3.76824e+06
+melrose_final,bench_branch_cycles,5
+melrose_final,bench_cycles,49397
+melrose_final,bench_ipc_permille,1000
+melrose_final,bench_load_use_cycles,3
+melrose_final,bench_mix_end_ns,439010
+melrose_final,bench_mix_start_ns,49209
+melrose_final,cell_area_um2,863380
+melrose_final,core_area_um2,2.63932e+06
+melrose_final,die_area_um2,2.704e+06
+melrose_final,excepted_endpoints,602
+melrose_final,exceptions,17
+melrose_final,hold_slack_ns,0.027048
+melrose_final,max_delays_ns,39.444
+melrose_final,period_ns,8.194
+melrose_final,power_mw,77.8336
+melrose_final,setup_slack_ns,-2.19111
+melrose_final,synth_cells,44558
+melrose_final,timed_endpoints,34649
+melrose_final,wire_length_um,3.92174e+06

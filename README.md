@@ -49,14 +49,18 @@ Closed:
   and the post-route repair on the sign-off command's parasitics (r07). CI
   runs the bench, mutants and coverage, the base through global placement
   with its checks, and the early sign-off of both levels.
-- The sign-off command ran whole on both repaired revisions (r07).
+- The sign-off command ran whole on both repaired revisions (r07), with
+  verdict OPEN on both, and its figures are recorded in `runs/signoff.csv`.
   Placement, routing, antenna, DRC, LVS, grid, IR drop, power, structure,
   crossings, equivalence, RTL match, gate-level simulation, bench, coverage
   and mutants pass on both; the clock check passes on the base.
 - Own checks (`make own-checks`): scan shift through every chain, the
   four-state reset check, the floorplan comparison of both revisions, the
   layout check and a stricter antenna deck on the GDS. The design is flat,
-  so no flat-timing script applies. Results of r07 are in the run record.
+  so no flat-timing script applies. On r07 all pass but the final
+  revision's utilization. The clock report (`make clock-report-REV`) gives
+  skew, insertion delay, the SRAM clock offset and clock slew in both modes
+  at every corner.
 
 Open (each stands in `signoff/pending` with its figure):
 
