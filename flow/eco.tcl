@@ -101,8 +101,7 @@ foreach pin [violating_pins input] {
 # scan_in[7], scan_out[5] and scan_out[7] in r07). Each port whose net
 # reaches anything but a buffer, a delay cell or a diode gets a buffer: an
 # input port drives only the new buffer, and an output port is driven by
-# one of its own. Ports held by a tie cell are left alone. This step ran in
-# the second repair round of r07 only, which was not kept.
+# one of its own. Ports held by a tie cell are left alone.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -132,8 +131,12 @@ foreach bterm [$block getBTerms] {
 # Buffer removal is left out, so that setup repair cannot take back the
 # buffers placed for the limits. With 100 passes, as in the flow, the repair
 # of the final revision of r06 ended still gaining (-2.38 to -1.01 ns in 17
-# seconds), so this round gets more.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(MELROSE_SETUP_TNS_PERCENT) \
+# seconds), so this round gets more. Every failing endpoint is worked on:
+# on the worst alone the repair of r07 stopped on the first path it could
+# not mend and left buffers of the smallest size driving up to 300 fF. A
+# trial on r07's base took sign-off setup from -1.71 to -1.10 ns and TNS
+# from -1116 to -175 ns.
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 report_corners repaired

@@ -121,6 +121,29 @@ yet rebuilt. The sign-off run of the second round was stopped after its
 timing checks, and the final revision's second round before its last
 antenna pass.
 
+A trial of the first round on every failing endpoint, timed on the global
+route as before and with the port-buffer step, then ran on the base from
+commit ``d567341`` with ``MELROSE_SETUP_TNS_PERCENT=100`` (variant
+``eco_tns``, 4 threads). Its repair read -0.76 ns and TNS -17 ns, and the
+sign-off command (``--only slack,electrical,clocks``) found:
+
+==========================================  ==============  ==============
+figure                                      round 1         trial
+==========================================  ==============  ==============
+setup WNS, sign-off                         -1.711 ns       -1.098 ns
+setup TNS, sign-off                         -1116 ns        -175 ns
+failing endpoints                           1,833           768
+slew / capacitance pins over, slow          13 / 9          5 / 8
+scan ports without a port buffer            4               0
+clock check                                 pass            pass
+==========================================  ==============  ==============
+
+The worst path of the trial stays in the multiplier
+(``u_execute.u_mul.g_level[2].g_group[1].y[36]`` to ``u_mul.result[31]``).
+The repair stage now works on every endpoint. The trial's database was not
+taken as the base's result, because the final revision has not had it and
+the rest of the sign-off did not run on it.
+
 Sign-off
 --------
 
@@ -194,9 +217,10 @@ Not run
 
 - The hand-off views were written (``make views-REV``) but not compared
   with anything.
-- The port-buffer step and the trunk-sink rule for two leaf buffers are in
-  the flow and have not been through a run of their own; ``make signoff``
-  on a clean checkout will differ from this run by them.
+- The repair on every endpoint with the port-buffer step ran on the base as
+  a trial only, with three checks of the sign-off. It and the trunk-sink
+  rule for two leaf buffers are in the flow, so ``make signoff`` on a clean
+  checkout will differ from this run by them.
 - The second repair round of the final revision was stopped before its
   last antenna pass, and its sign-off was not run.
 - ``make signoff`` did not run as one command. Its steps ran one at a time:

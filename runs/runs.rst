@@ -203,3 +203,15 @@ that the run did not reach.
      - -
      - -
      - ``r07_outline_and_two_repair_rounds.rst``
+   * - r07
+     - base, repair trial
+     - d567341
+     - repair on every endpoint, GDS; sign-off slack, electrical, clocks
+     - -1.098
+     - -175
+     - 0.025
+     - 0
+     - 0
+     - -
+     - -
+     - ``r07_outline_and_two_repair_rounds.rst``
