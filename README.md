@@ -18,7 +18,9 @@ redirect off the stage clock-gate enables. Bench figures are from that RTL
 with the bench of the current commit. Layout figures come from run r07
 (`runs/r07_outline_and_two_repair_rounds.rst`), built from commit `3861b69`
 on that RTL, and are the command's on the database after the post-route
-repair stage.
+repair stage, from its whole run at commit `d567341`. The repair stage has
+changed since (see Open), so `make signoff` on a clean checkout will not
+give exactly these databases.
 
 | target | specification | base | final | run |
 |---|---|---|---|---|
@@ -71,10 +73,10 @@ Open (each stands in `signoff/pending` with its figure):
   repair, working on the worst endpoint only, left as they were. The repair
   stage now works on every endpoint; a trial on the base took sign-off
   setup to -1.10 ns (TNS from -1116 to -175 ns) and has not been run on the
-  final revision or through the whole sign-off. Before the
-  repair the final revision's worst path was the AHB write data, which runs
-  from the north pins straight to the code RAMs in the south rows, against
-  the plan's rule that no port reaches a macro pin without a register.
+  final revision or through the whole sign-off. Before the repair the final
+  revision's worst path was the AHB write data, which runs from the north
+  pins straight to the code RAMs in the south rows, against the plan's rule
+  that no port reaches a macro pin without a register.
 - Electrical: 13 slew and 9 capacitance pins over their limits on the base,
   2 and 7 on the final revision; four scan ports on the base and three on
   the final revision meet a register with no port buffer. The repair stage
