@@ -203,7 +203,7 @@ Own checks
   the final revision only on utilization (53.8 % against 56 % +- 2);
 - the stricter antenna deck finds 10 markers on the base, each at a ratio of
   200.3, under the 220 that may stand, where r06's base had two nets at up
-  to 247.8 on gates inside a key RAM; on the
+  to 247.8 on gates inside a key RAM, and the check failed; on the
   final revision it finds 16, at 200.0;
 - the floorplans of both revisions compare equal (outline, pins, macros and
   orientations).
