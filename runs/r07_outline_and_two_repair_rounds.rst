@@ -122,27 +122,30 @@ timing checks, and the final revision's second round before its last
 antenna pass.
 
 A trial of the first round on every failing endpoint, timed on the global
-route as before and with the port-buffer step, then ran on the base from
-commit ``d567341`` with ``MELROSE_SETUP_TNS_PERCENT=100`` (variant
-``eco_tns``, 4 threads). Its repair read -0.76 ns and TNS -17 ns, and the
+route as before and with the port-buffer step, then ran on both revisions
+from commits ``d567341`` (base, 4 threads, with
+``MELROSE_SETUP_TNS_PERCENT=100``) and ``e6d075b`` (final, 8 threads), as
+the variant ``eco_tns``. Its repair read -0.76 and -0.42 ns, and the
 sign-off command (``--only slack,electrical,clocks``) found:
 
-==========================================  ==============  ==============
-figure                                      round 1         trial
-==========================================  ==============  ==============
-setup WNS, sign-off                         -1.711 ns       -1.098 ns
-setup TNS, sign-off                         -1116 ns        -175 ns
-failing endpoints                           1,833           768
-slew / capacitance pins over, slow          13 / 9          5 / 8
-scan ports without a port buffer            4               0
-clock check                                 pass            pass
-==========================================  ==============  ==============
+==========================================  ==================  ==================
+figure (round 1 / trial)                    base                final
+==========================================  ==================  ==================
+setup WNS, sign-off                         -1.711 / -1.098     -2.191 / -1.217
+setup TNS, sign-off                         -1116 / -175        -804 / -158
+failing endpoints                           1,833 / 768         1,645 / 507
+hold WNS at fast                            +0.034 / +0.025     +0.027 / +0.027
+slew / capacitance pins over, slow          13 / 9, 5 / 8       2 / 7, 2 / 7
+scan ports without a port buffer            4 / 0               3 / 0
+clock check                                 pass / pass         open / open
+==========================================  ==================  ==================
 
-The worst path of the trial stays in the multiplier
-(``u_execute.u_mul.g_level[2].g_group[1].y[36]`` to ``u_mul.result[31]``).
-The repair stage now works on every endpoint. The trial's database was not
-taken as the base's result, because the final revision has not had it and
-the rest of the sign-off did not run on it.
+The worst paths of the trial are in the multiplier on the base
+(``u_execute.u_mul.g_level[2].g_group[1].y[36]`` to ``u_mul.result[31]``)
+and still the pipeline hold into a register-file clock-gate enable on the
+final revision. The repair stage now works on every endpoint. The trial's
+databases were not taken as the result, because the rest of the sign-off
+did not run on them.
 
 Sign-off
 --------
@@ -217,8 +220,8 @@ Not run
 
 - The hand-off views were written (``make views-REV``) but not compared
   with anything.
-- The repair on every endpoint with the port-buffer step ran on the base as
-  a trial only, with three checks of the sign-off. It and the trunk-sink
+- The repair on every endpoint with the port-buffer step ran on both
+  revisions as a trial only, with three checks of the sign-off. It and the trunk-sink
   rule for two leaf buffers are in the flow, so ``make signoff`` on a clean
   checkout will differ from this run by them.
 - The second repair round of the final revision was stopped before its

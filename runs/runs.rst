@@ -215,3 +215,15 @@ that the run did not reach.
      - -
      - -
      - ``r07_outline_and_two_repair_rounds.rst``
+   * - r07
+     - final, repair trial
+     - e6d075b
+     - repair on every endpoint, GDS; sign-off slack, electrical, clocks
+     - -1.217
+     - -158
+     - 0.027
+     - 0
+     - 0
+     - -
+     - -
+     - ``r07_outline_and_two_repair_rounds.rst``

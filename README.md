@@ -71,17 +71,19 @@ Open (each stands in `signoff/pending` with its figure):
   register-file clock-gate enable). Both worst paths run through small
   buffers that drive 250 to 310 fF with up to 1.9 ns of slew, which the
   repair, working on the worst endpoint only, left as they were. The repair
-  stage now works on every endpoint; a trial on the base took sign-off
-  setup to -1.10 ns (TNS from -1116 to -175 ns) and has not been run on the
-  final revision or through the whole sign-off. Before the repair the final
+  stage now works on every endpoint; a trial took sign-off setup to -1.10
+  ns on the base and -1.22 ns on the final revision (TNS from -1116 and -804
+  to -175 and -158 ns), and has not been through the whole sign-off. Before
+  the repair the final
   revision's worst path was the AHB write data, which runs from the north
   pins straight to the code RAMs in the south rows, against the plan's rule
   that no port reaches a macro pin without a register.
 - Electrical: 13 slew and 9 capacitance pins over their limits on the base,
   2 and 7 on the final revision; four scan ports on the base and three on
   the final revision meet a register with no port buffer. The repair stage
-  buffers such ports since; in the trial on the base 5 slew and 8
-  capacitance pins remained and every port had its buffer.
+  buffers such ports since; in the trial 5 slew and 8 capacitance pins
+  remained on the base and 2 and 7 on the final revision, and every port
+  had its buffer.
 - Clock-pin slew at typical on the final revision: 4 register clock pins
   over 150 ps (342 ps). Fixed in the flow since, not yet rebuilt.
 - SRAM clock advance on the base: 0.637 ns against 0.7 to 0.9 ns, and the 14
