@@ -74,10 +74,10 @@ Open (each stands in `signoff/pending` with its figure):
   stage now works on every endpoint; a trial took sign-off setup to -1.10
   ns on the base and -1.22 ns on the final revision (TNS from -1116 and -804
   to -175 and -158 ns), and has not been through the whole sign-off. Before
-  the repair the final
-  revision's worst path was the AHB write data, which runs from the north
-  pins straight to the code RAMs in the south rows, against the plan's rule
-  that no port reaches a macro pin without a register.
+  the repair the final revision's worst path was the AHB write data, which
+  runs from the north pins straight to the code RAMs in the south rows,
+  against the plan's rule that no port reaches a macro pin without a
+  register.
 - Electrical: 13 slew and 9 capacitance pins over their limits on the base,
   2 and 7 on the final revision; four scan ports on the base and three on
   the final revision meet a register with no port buffer. The repair stage
