@@ -12,9 +12,10 @@ rtl_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; pri
   designs/$(1).json))
 
 # ORFS
-# The flow ends with the post-route repair, which writes the variant eco.
-# Views, reports and sign-off read that variant.
-VARIANT ?= eco
+# The flow ends with the post-route repair, which writes the variant eco,
+# and the last-violation round on it, which writes the variant eco_fix.
+# Views, reports and sign-off read the last one.
+VARIANT ?= eco_fix
 work_home = $(BUILD_DIR)/$(1)
 results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/base
 final = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(VARIANT)
@@ -180,16 +181,18 @@ $(addprefix eco-,$(REVISIONS)): eco-%: gds-%
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # LAST VIOLATIONS
-# A round on the repaired database, timed on the sign-off command's
-# extraction of it from its sign-off run (build/signoff/REVISION), that
-# moves far-end loads over the slew limit behind a repeater and repairs
-# hold. It writes the flow variant eco_fix; sign it off with
-# VARIANT=eco_fix.
+# A round on the repaired database (variant eco), timed on the sign-off
+# command's extraction of it, that moves far-end loads over the slew limit
+# behind a repeater and repairs the hold endpoints left. It writes the flow
+# variant eco_fix, which the sign-off run, the views and the own checks
+# read. With nothing to mend it only reroutes and writes the same cells.
+fix_parasitics = $(BUILD_DIR)/signoff_pre_fix/$(1)/parasitics
 $(addprefix eco-fix-,$(REVISIONS)): eco-fix-%:
-	test -s $(BUILD_DIR)/signoff/$*/parasitics/slow_1p08V_125C.spef
+	-signoff run signoff/$*.toml --only parasitics -D build=$(BUILD_DIR) -D variant=eco --out $(BUILD_DIR)/signoff_pre_fix/$*
+	test -s $(call fix_parasitics,$*)/slow_1p08V_125C.spef && test -s $(call fix_parasitics,$*)/fast_1p32V_m40C.spef
 	$(call orfs,$*) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
-	  ECO_DB=$(call eco_results,$*)/6_final.odb ECO_SPEF_SLOW=$(BUILD_DIR)/signoff/$*/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(BUILD_DIR)/signoff/$*/parasitics/fast_1p32V_m40C.spef
+	  ECO_DB=$(call eco_results,$*)/6_final.odb ECO_SPEF_SLOW=$(call fix_parasitics,$*)/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(call fix_parasitics,$*)/fast_1p32V_m40C.spef
 	cp $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_1_fill.sdc $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.sdc
 	$(call orfs,$*) FLOW_VARIANT=eco_fix do-6_report do-gds
 
@@ -218,6 +221,7 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 own_checks_of = $(foreach check,scan-shift x-check layout-check antenna-strict,$(check)-$(1))
 $(addprefix closing-,$(REVISIONS)): closing-%:
 	$(MAKE) --no-print-directory eco-$*
+	$(MAKE) --no-print-directory eco-fix-$*
 	status=0; \
 	$(MAKE) --no-print-directory -k -j6 signoff-$* handoff-$* clock-report-$* $(call own_checks_of,$*) || status=1; \
 	$(MAKE) --no-print-directory check-handoff-$* || status=1; \
