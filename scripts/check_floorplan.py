@@ -326,12 +326,18 @@ def scan_chains(block, report):
     report.check(complete == CHAINS, f"{complete} of {CHAINS} scan chains stitched")
 
 
-def main():
+def odb_module(script):
+    """OpenROAD's odb module, or a rerun of script under OpenROAD's Python."""
     try:
         import odb
+        return odb
     except ImportError:
-        command = ["openroad", "-no_init", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:]
+        command = ["openroad", "-no_init", "-no_splash", "-exit", "-python", os.path.abspath(script)] + sys.argv[1:]
         sys.exit(subprocess.run(command).returncode)
+
+
+def main():
+    odb = odb_module(__file__)
 
     options = arguments()
     settings = flow_settings(options.config, ["DESIGN_NICKNAME", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER"])

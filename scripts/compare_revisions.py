@@ -3,11 +3,10 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import next_register  # noqa: E402
+from check_floorplan import next_register, odb_module  # noqa: E402
 
 
 def arguments():
@@ -82,11 +81,7 @@ def describe(shapes):
 
 
 def main():
-    try:
-        import odb
-    except ImportError:
-        command = ["openroad", "-no_init", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:]
-        sys.exit(subprocess.run(command).returncode)
+    odb = odb_module(__file__)
 
     options = arguments()
     base = read_block(odb, options.base)

@@ -4,11 +4,11 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import odb_module  # noqa: E402
 from compare_revisions import scan_chains  # noqa: E402
 
 REVISIONS = ["melrose_base", "melrose_final"]
@@ -225,11 +225,7 @@ def figures_text(options, reports, chains):
 
 
 def main():
-    try:
-        import odb
-    except ImportError:
-        command = ["openroad", "-no_init", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:]
-        sys.exit(subprocess.run(command).returncode)
+    odb = odb_module(__file__)
 
     options = arguments()
     blocks = []
