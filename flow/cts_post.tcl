@@ -46,6 +46,68 @@ foreach net [[ord::get_db_block] getNets] {
 global_connect
 puts "Sink groups moved off trunk nets: $trunk_sinks"
 
+# FANOUT OF TREE BUFFERS
+# Liberty allows a fanout of 8, and the tree builder can still join a
+# buffer of one level straight to those of a level far below: on the final
+# revision of r10 each of the two first-level pclk buffers drove 16
+# fifth-level ones, which sign-off failed. The loads of such a buffer are
+# split, along the longer side of their box, into groups of at most 8, each
+# behind a buffer of the driver's kind at the group's centre. Every load of
+# the net then gets the same extra stage.
+set split_groups 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $x $y $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set groups [expr {([llength $keyed] + 7) / 8}]
+  set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+  for {set start 0} {$start < [llength $keyed]} {incr start $size} {
+    set group [lrange $keyed $start [expr {$start + $size - 1}]]
+    set name clkbuf_split_[incr split_groups]
+    set group_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $group_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry key load_x load_y iterm
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+  }
+  puts "Clock net [$net getName]: [llength $loads] loads split into $groups groups"
+}
+global_connect
+puts "Clock buffer groups made for fanout: $split_groups"
+
 # REGISTER SKEW AND SRAM BRANCH
 # The SRAM branch aims at the register mean, so it is tuned last.
 source [file join [file dirname [info script]] clock_skew.tcl]

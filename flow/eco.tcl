@@ -1,4 +1,117 @@
+proc pad_behind {inst name} {
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set pad_net [odb::dbNet_create [ord::get_db_block] ${name}_in]
+  $pad_net setSigType CLOCK
+  set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  lassign [$inst getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  $output disconnect
+  $output connect $pad_net
+  [$pad findITerm A] connect $pad_net
+  [$pad findITerm X] connect $net
+  return $pad
+}
+
+# Takes out the buffer that drives the input of the instance.
+proc remove_ahead {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set stage [[$net getFirstOutput] getInst]
+  set upstream [[$stage findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  $input connect $upstream
+}
+
+# REGISTER TREE ON EXTRACTION
+# The tree builder hangs the free registers on a tree of their own
+# (clk_regs) and puts delay stages ahead of its root, to meet the clock
+# gates and macros on placement estimates. Routed, the free registers came
+# about 0.2 ns after the gated ones (base of r09: means 2.81 and 2.60 ns at
+# slow), and the worst paths of the base of r10 at global route ran from a
+# free register to a gated one (-0.60 ns, 0.67 ns of it clock). Here the
+# stages ahead of the root are taken out on the extracted wires, one at a
+# time, while the free registers' mean is later than the gated registers'
+# by more than three quarters of a stage. Hold repair below takes up what
+# this costs the paths from free to gated registers. It runs as the
+# routed database is opened (eco_open.tcl), timed on the sign-off
+# parasitics alone, since the resizer stops on nets changed behind its
+# estimates (EST-0104).
+proc free_registers {} {
+  set free [dict create]
+  set nets [list [[ord::get_db_block] findNet clk_regs]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set free [string map {\\ ""} "[$inst getName]/CLK"] 1
+      }
+    }
+  }
+  return $free
+}
+
+proc register_group_means {free} {
+  set sums {free 0.0 gated 0.0}
+  set counts {free 0 gated 0}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {[string match */A_CLK $name] || [string match */B_CLK $name]} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} continue
+    set group [expr {[dict exists $free $name] ? "free" : "gated"}]
+    dict set sums $group [expr {[dict get $sums $group] + [dict get $times clk slow] * 1e9}]
+    dict incr counts $group
+  }
+  return [list [expr {[dict get $sums free] / max(1, [dict get $counts free])}] \
+    [expr {[dict get $sums gated] / max(1, [dict get $counts gated])}] \
+    [dict get $counts free] [dict get $counts gated]]
+}
+
+proc eco_prepare {} {
+  set block [ord::get_db_block]
+  set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+  set free [free_registers]
+  set stage_delay 0.11
+  suppress_message STA 1651
+  for {set step 0} {$step <= 8} {incr step} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+    }
+    sta::worst_slack_cmd max
+    lassign [register_group_means $free] free_mean gated_mean free_count gated_count
+    puts [format "Register tree on extraction after %d steps: free %d at %.3f ns, gated %d at %.3f ns" \
+      $step $free_count $free_mean $gated_count $gated_mean]
+    set driver [[[$regs_root findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    if {$free_mean - $gated_mean <= 0.75 * $stage_delay} break
+    puts "Taking out [[$driver getInst] getName] ahead of [$regs_root getName]"
+    remove_ahead $regs_root
+  }
+  unsuppress_message STA 1651
+}
+
 source [file join [file dirname [info script]] eco_open.tcl]
+
+proc load_parasitics {} {
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+  }
+  sta::worst_slack_cmd max
+}
 
 # A changed net is timed on its global route. On most nets that reads more
 # wire capacitance than extraction, but on the nets over the limit it read
@@ -78,42 +191,6 @@ foreach net $clock_nets {
 # while the offset is over SRAM_CLOCK_OFFSET, or the stages ahead of the
 # root are taken out while it is under. A pad sits on the buffer that it
 # follows, so only a short net loses its extraction.
-proc pad_behind {inst name} {
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  set pad_net [odb::dbNet_create [ord::get_db_block] ${name}_in]
-  $pad_net setSigType CLOCK
-  set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  lassign [$inst getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  $output disconnect
-  $output connect $pad_net
-  [$pad findITerm A] connect $pad_net
-  [$pad findITerm X] connect $net
-  return $pad
-}
-
-# Takes out the buffer that drives the input of the instance.
-proc remove_ahead {inst} {
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  set stage [[$net getFirstOutput] getInst]
-  set upstream [[$stage findITerm A] getNet]
-  $input disconnect
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $net
-  $input connect $upstream
-}
-
-proc load_parasitics {} {
-  estimate_parasitics -global_routing
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-  }
-  sta::worst_slack_cmd max
-}
-
 proc sram_pin_arrivals {} {
   set arrivals {}
   foreach pin [get_pins */A_CLK] {

@@ -1,5 +1,15 @@
 source [file join [file dirname [info script]] eco_open.tcl]
 
+# SETUP
+# The repair round times the nets that it changes on their global route,
+# and routed some came out slower: on the base of r10 its own view read
+# -0.003 ns after repair, and the sign-off extraction of its result
+# -0.043 ns. The endpoints left are repaired here on that extraction,
+# before any cell is made by hand.
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
+  -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
+report_corners setup_repaired
+
 # HOLD
 # The first round's hold repair left endpoints that it could not mend within
 # its margin (RSZ-0064: u_rng.state[323]/SCD, -7 ps at fast on the base of
@@ -28,6 +38,44 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
   $iterm connect $new_net
 }
 puts "Hold endpoints given a delay cell: $delayed"
+
+# PORT DRIVERS
+# A data input port is driven by the SDC's sg13g2_buf_2. On the base of r10
+# test_mode, whose net the router had given 14 diodes, read 1.28 ns at the
+# port and up to 1.36 ns at its loads. An input port over 80 % of the limit
+# now drives only a buffer beside its pin, which takes the net.
+set port_drivers 0
+set core [$block getCoreArea]
+set_max_transition [expr {0.8 * $::max_transition}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $::max_transition [current_design]
+set slow_ports {}
+foreach line [split $slew_report \n] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set port [get_ports -quiet [lindex $line 0]]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    lappend slow_ports [get_full_name $port]
+  }
+}
+foreach name [lsort -unique $slow_ports] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  set port_net [odb::dbNet_create $block eco_port_drive_[incr port_drivers]_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_port_drive_$port_drivers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  puts "Port $name now drives eco_port_drive_$port_drivers"
+}
+puts "Input ports given a driver: $port_drivers"
 
 # SLEW AT THE FAR END
 # The repair round buffers a load whose input is over the slew limit right

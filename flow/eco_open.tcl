@@ -12,6 +12,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 
+# A stage may change the routed database on the sign-off parasitics before
+# the resizer's estimates start (eco.tcl: the register tree).
+if {[llength [info procs ::eco_prepare]]} {
+  ::eco_prepare
+}
+
 # PARASITICS
 # The sign-off command's own extraction of this database is read for each
 # corner over the global route estimate, which stays in use only for the
