@@ -173,7 +173,12 @@ foreach bterm [$block getBTerms] {
 # not mend and left buffers of the smallest size driving up to 300 fF. A
 # trial on r07's base took sign-off setup from -1.71 to -1.10 ns and TNS
 # from -1116 to -175 ns.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
+# The nets that the repair changes are timed on their global route, and
+# routed they lost 0.03 to 0.04 ns against it on the base of r10 (the
+# repair's own view -0.003 ns, sign-off of its result -0.043 ns; the
+# last-violation round +0.013 against -0.016 ns), so it aims at a margin
+# of 0.05 ns.
+log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 report_corners repaired

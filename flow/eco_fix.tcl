@@ -5,8 +5,10 @@ source [file join [file dirname [info script]] eco_open.tcl]
 # and routed some came out slower: on the base of r10 its own view read
 # -0.003 ns after repair, and the sign-off extraction of its result
 # -0.043 ns. The endpoints left are repaired here on that extraction,
-# before any cell is made by hand.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
+# before any cell is made by hand, with the repair round's margin: this
+# round's own view read +0.013 ns on that base, and sign-off of its result
+# -0.016 ns.
+log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 report_corners setup_repaired
 
