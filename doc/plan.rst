@@ -649,6 +649,17 @@ ahead of its driver until it is within 70 % of the budget of the latest
 registers. This raises the register mean by about 0.2 ns, which the SRAM
 branch then follows.
 
+The tree builder also hangs the free registers on a tree of their own and
+puts delay stages ahead of its root to meet the gates, on placement
+estimates. Routed, the free registers came 0.2 to 0.23 ns after the gated
+ones (r09, r10), and the worst setup paths of r10's base ran from free to
+gated registers. The repair stage therefore takes those stages out again
+on the sign-off extraction while the free registers' mean is later than
+the gated registers' by more than three quarters of a stage
+(``runs/r10_first_full_closing_run.rst``). A clock buffer whose loads
+exceed Liberty's fanout of 8 has them split under new buffers after the
+tree.
+
 Every pin, clock pins included, is held to a transition of 1.0 ns in both
 modes. That is an eighth of the period and lies between the 0.64 and 1.26 ns
 points of the slow Liberty tables, where the tables are interpolated and not
