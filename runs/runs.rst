@@ -323,3 +323,27 @@ that the run did not reach.
      - -
      - -
      - ``r09_closing_run.rst``
+   * - r10
+     - base
+     - 0db95eb
+     - closing run, GDS, last-violation round; sign-off FAIL (crossings, slack, electrical; 25 passed)
+     - -0.046
+     - -0.12
+     - +0.028
+     - 0
+     - 0
+     - -
+     - 881,470 um2, 55.7 %
+     - ``r10_first_full_closing_run.rst``
+   * - r10
+     - final
+     - 0db95eb
+     - closing run at density 0.55, GDS, last-violation round; slack passes, electrical (pclk fanout) and crossings fail
+     - pass
+     - 0
+     - pass
+     - 0
+     - -
+     - -
+     - 937,660 um2, 59.2 %
+     - ``r10_first_full_closing_run.rst``
