@@ -866,6 +866,31 @@
     dma_wait_idle();
   endtask
 
+  // STATUS back to back from the release of presetn, with no settings write in between. The clk half of the settings
+  // crossing is cleared while presetn is seen (Melrose-CPU plan, sections Resets and Minimum lengths), and the pclk
+  // side then sends its reset values as a copy. Once SYNCED has risen for that copy nothing may clear it (Melrose-CPU
+  // interface, section Settings crossing and the run bit). A clk half that keeps its acknowledge through presetn after
+  // an odd number of copies makes the pclk side see its own copy acknowledged at once, so SYNCED rises for two pclk
+  // periods and falls while the phantom copy is answered. Reads two periods apart always see that.
+  task automatic synced_after_presetn(string when);
+    logic [31:0] value;
+    bit slverr;
+    int first_set = -1;
+    string trace = "";
+    @(negedge pclk);
+    for (int index = 0; index < 14; index++) begin
+      apb_access(0, STATUS, 0, value, slverr, 1);
+      if (slverr || value[31:3] != 0) fail($sformatf("%s: STATUS read %0d gave %08x, pslverr %b", when, index, value, slverr));
+      trace = {trace, value[0] ? "1" : "0"};
+      if (value[0] && first_set < 0) first_set = index;
+      if (!value[0] && first_set >= 0)
+        fail($sformatf("%s: STATUS.SYNCED fell at read %0d with no settings write after it rose at read %0d", when, index,
+                       first_set));
+    end
+    if (first_set < 0) fail($sformatf("%s: STATUS.SYNCED still clear 28 pclk cycles after the release", when));
+    note($sformatf("%s: SYNCED in back-to-back reads from the release: %s", when, trace));
+  endtask
+
   // presetn held over several IPC blocks. The core runs on with the settings in force before it, and only the copy
   // after the release brings the reset values. Every presetn returns the copy toggle to 0, so the second round meets
   // the reset after an odd number of copies and the first after an even number.
@@ -889,7 +914,10 @@
       if (value != reference) fail($sformatf("presetn round %0d: IPC block took %0d cycles before the reset", round, value));
 
       fork
-        apb_reset(7000.0);
+        begin
+          apb_reset(7000.0);
+          synced_after_presetn($sformatf("presetn round %0d", round));
+        end
         for (int index = 0; index < 4; index++) begin
           wait_ipc_sample(value);
           if (value != reference)
@@ -897,9 +925,6 @@
                            value, reference));
         end
       join
-
-      // APB reads return zero until the release has passed the pclk synchroniser.
-      clocks(16);
       apb_check_settings();
     end
     countermeasures_off();
