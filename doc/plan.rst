@@ -197,12 +197,20 @@ it, ``div a0`` followed by ``li a0, 0`` in a later slot would let the divide
 overwrite the newer value about 34 cycles later.
 
 With ``SHUFFLE`` set, the pick takes one ready slot with equal weight. With it
-clear, it takes the oldest ready slot. The dummy decision is made in the same
-cycle, and the window update clears the issued slot or, after the last one,
-takes in the next bundle. Ready bits, pick, dummy decision and window update
-form one loop that must close in one cycle. It is the block's first timing hot
-spot. The window therefore sits in the middle of the core band above code row
-B, next to the fetch register's channels.
+clear, it takes the oldest ready slot. The ready slots are ranked in slot order
+from 0, and the pick takes the rank drawn from the expander (bit numbers as
+under Expander). With two ready slots the rank is bit 18 of the current word,
+and with four it is bits 19 and 18. With three it is the 25-bit number formed
+by bits 95 to 83 above bits 29 to 18, modulo 3. That residue is drawn from the
+word of the cycle before and registered, because it does not fit in the issue
+loop. Each rank then has a weight within one part in ten million of its share.
+
+The dummy decision is made in the same cycle, and the window update clears
+the issued slot or, after the last one, takes in the next bundle. Ready bits,
+pick, dummy decision and window update form one loop that must close in one
+cycle. It is the block's first timing hot spot. The window therefore sits in
+the middle of the core band above code row B, next to the fetch register's
+channels.
 
 Countermeasures
 ---------------
@@ -269,8 +277,9 @@ Expander
 ~~~~~~~~
 
 The three generators give 96 random bits per cycle against about 80 that are
-used. Bits 0 to 17 feed the six hold draws, and bits 18 to 95 feed issue (pick,
-dummy decision, dummy operation, shadow entries and the random operand).
+used. Generator g gives bits 32g to 32g + 31, the state word that its last
+step wrote. Bits 0 to 17 feed the six hold draws, and bits 18 to 95 feed issue
+(pick, dummy decision, dummy operation, shadow entries and the random operand).
 
 After ``rst_n`` the core does not fetch until each generator holds its full
 seed of four entropy words, because a fixed start state would repeat the same
