@@ -21,8 +21,8 @@ module melrose_tb_entropy (
 
   // OBSERVED
   int          words = 0;           // words taken since the last core reset
-  longint      boot_word_7_cycle = 0;
-  logic [127:0] boot_generator_1 = 0;
+  logic [2:0][127:0] boot_seed = '0;  // each generator's four boot words, word 0 in bits 31:0
+  longint      boot_seed_cycle [3] = '{0, 0, 0};  // cycle of each generator's fourth boot word
   logic [127:0] match_state = 0;
   longint      last_word_cycle = 0;
   longint      cycle = 0;
@@ -65,8 +65,8 @@ module melrose_tb_entropy (
     if (zero_boot && index < 4) return 32'h0;
     if (zero_reseed && index >= 12 && index < 16) return 32'h0;
     if (match_generator_1 && index == 16) begin
-      match_state = boot_generator_1;
-      for (longint step = 0; step < cycle + 3 - boot_word_7_cycle + match_offset; step++)
+      match_state = boot_seed[1];
+      for (longint step = 0; step < cycle + 3 - boot_seed_cycle[1] + match_offset; step++)
         match_state = xorshift(match_state);
     end
     if (match_generator_1 && index >= 16 && index < 20) return match_state[32 * (index - 16) +: 32];
@@ -99,8 +99,8 @@ module melrose_tb_entropy (
           ent_data = next_random();
       end
       if (ent_valid && ent_ready) begin
-        if (words >= 4 && words < 8) boot_generator_1[32 * (words - 4) +: 32] = ent_data;
-        if (words == 7) boot_word_7_cycle = cycle;
+        if (words < 12) boot_seed[words / 4][32 * (words % 4) +: 32] = ent_data;
+        if (words < 12 && words % 4 == 3) boot_seed_cycle[words / 4] = cycle;
         words++;
         last_word_cycle = cycle;
         gap = (max_gap > 0) ? int'(next_random() % (max_gap + 1)) : 0;

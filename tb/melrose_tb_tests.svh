@@ -1403,6 +1403,7 @@
     start_core();
     check_ipc("seeded after a pause at the twelfth word", reference);
     generator_1_zero_reseed();
+    shuffle_pick_check();
     final_alarm_checks();
   endtask
 
@@ -1434,6 +1435,146 @@
                      zeroing.size()));
     else note($sformatf("generator 1 zeroed by the reseed at offset %0d", zeroing[0]));
     apb_write(RESEED, 32'h0);
+  endtask
+
+  // SHUFFLE PICK
+  // Each trial is a bundle of three independent slots, one of them a multiply, and a fourth slot that reads the
+  // product. The window empties three cycles after the multiply issues, so the mcycle reads around the bundle show
+  // whether the multiply went first, second or third. The bench predicts that order from its expander model and the
+  // pick rule (Melrose-CPU plan, sections Issue rules and Expander). The cycle in which a seed enters its generator is
+  // not specified, so the model is tried at offsets of -8 to 8 cycles, and exactly one must explain every trial.
+  localparam logic [31:0] PICK_LOG = NVM_BASE + 32'h800;
+  localparam int          PICK_ROUNDS = 16;          // three trials a round, one for each slot of the multiply
+
+  function automatic void build_pick_program();
+    int loop_start;
+    program_words.delete();
+    emit_constant(S1, PICK_LOG);
+    emit(addi(S0, ZERO, PICK_ROUNDS));
+    emit(addi(A2, ZERO, 3));
+    emit(addi(A3, ZERO, 5));
+    align_slot(0);
+    loop_start = here();
+    for (int slot = 0; slot < 3; slot++) begin
+      emit(NOP);
+      emit(NOP);
+      emit(NOP);
+      emit(csrrs(T0, MCYCLE, ZERO));
+      for (int other = 0; other < 3; other++)
+        emit((other == slot) ? r_type(1, A3, A2, 0, A1, 7'h33) : addi(A4 + other, A4 + other, 1));
+      emit(add(A7, A1, ZERO));
+      emit(csrrs(T1, MCYCLE, ZERO));
+      emit(sw(T0, S1, 8 * slot));
+      emit(sw(T1, S1, 8 * slot + 4));
+      emit(NOP);
+    end
+    emit(addi(S1, S1, 24));
+    emit(addi(S0, S0, -1));
+    emit(bne(S0, ZERO, 4 * (loop_start - here())));
+    emit(NOP);
+    emit(lui(T2, 32'h3000_0000));
+    emit(sw(ZERO, T2, 0));
+    emit(jal(ZERO, 0));
+  endfunction
+
+  // Position of the multiply in slot mul_slot among the first three issues, from the expander words of the cycle
+  // before the first pick (earlier) and of the second pick (later).
+  function automatic int predicted_position(int mul_slot, logic [95:0] earlier, logic [95:0] later);
+    int number;
+    int first;
+    int second;
+    int remaining [$];
+    number = int'({earlier[95:83], earlier[29:18]});
+    first = number % 3;
+    if (first == mul_slot) return 0;
+    for (int slot = 0; slot < 3; slot++) if (slot != first) remaining.push_back(slot);
+    second = remaining[later[18]];
+    return (second == mul_slot) ? 1 : 2;
+  endfunction
+
+  task automatic shuffle_pick_check();
+    longint release_cycle;
+    longint first_step [3];
+    int base [3];
+    logic [31:0] outputs [$];
+    logic [127:0] state;
+    int positions [$];
+    int starts [$];
+    int shortest [$];
+    int counts [3] = '{0, 0, 0};
+    int last_step;
+    int matching [$];
+    int best = 0;
+    int agree;
+    logic [95:0] earlier;
+    logic [95:0] later;
+
+    core_reset();
+    @(negedge clk);
+    #(clk_period / 4.0);
+    release_cycle = entropy.cycle;
+    clocks(8);
+    build_pick_program();
+    program_to_image();
+    manager.compare_on = 0;
+    manager.restart();
+    load_images();
+    write_settings(1, 0, 6'h00, 0);
+    wait_synced();
+    start_core();
+    wait_exit("shuffle pick", 20000);
+    if (entropy.words != 12) fail($sformatf("shuffle pick: %0d entropy words taken, a reseed fell inside the run", entropy.words));
+
+    // observed positions, counted from the shortest trial
+    for (int trial = 0; trial < 3 * PICK_ROUNDS; trial++) begin
+      starts.push_back(int'(manager.nvm[(PICK_LOG - NVM_BASE) / 4 + 2 * trial]));
+      positions.push_back(int'(manager.nvm[(PICK_LOG - NVM_BASE) / 4 + 2 * trial + 1]) - starts[trial]);
+    end
+    shortest = positions.min();
+    foreach (positions[trial]) begin
+      positions[trial] -= shortest[0];
+      if (positions[trial] > 2) begin
+        fail($sformatf("shuffle pick: trial %0d took %0d cycles between its mcycle reads, the shortest %0d", trial,
+                       positions[trial] + shortest[0], shortest[0]));
+        return;
+      end
+      counts[positions[trial]]++;
+    end
+    if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0)
+      fail($sformatf("shuffle pick: the multiply issued first, second and third in %0d, %0d and %0d of %0d trials",
+                     counts[0], counts[1], counts[2], positions.size()));
+
+    // Expander outputs from each boot seed, one generator after the other in one queue. With an array of three
+    // queues, Verilator 5.046 gave all three the contents of the first.
+    last_step = 0;
+    foreach (starts[trial]) if (starts[trial] > last_step) last_step = starts[trial];
+    for (int generator = 0; generator < 3; generator++) begin
+      first_step[generator] = release_cycle - entropy.boot_seed_cycle[generator];
+      base[generator] = outputs.size();
+      state = entropy.boot_seed[generator];
+      for (longint step = 0; step <= last_step + first_step[generator] + 16; step++) begin
+        outputs.push_back(state[127:96]);
+        state = entropy.xorshift(state);
+      end
+    end
+
+    for (int offset = -8; offset <= 8; offset++) begin
+      agree = 0;
+      foreach (starts[trial]) begin
+        for (int generator = 0; generator < 3; generator++) begin
+          earlier[32 * generator +: 32] = outputs[base[generator] + starts[trial] + first_step[generator] + offset];
+          later[32 * generator +: 32] = outputs[base[generator] + starts[trial] + first_step[generator] + offset + 2];
+        end
+        if (predicted_position(trial % 3, earlier, later) == positions[trial]) agree++;
+      end
+      if (agree == positions.size()) matching.push_back(offset);
+      if (agree > best) best = agree;
+    end
+    if (matching.size() != 1)
+      fail($sformatf("shuffle pick: %0d offsets of the expander model explain all %0d trials, best %0d (positions %0d %0d %0d)",
+                     matching.size(), positions.size(), best, counts[0], counts[1], counts[2]));
+    else note($sformatf("shuffle pick: %0d trials explained at offset %0d, %0d cycles with the multiply first (positions %0d %0d %0d)",
+                        positions.size(), matching[0], shortest[0], counts[0], counts[1], counts[2]));
   endtask
 
   // RUN SELECTION
