@@ -82,7 +82,8 @@ resets     each reset alone in mid-traffic, at its minimum length, both
            review, case 5), test-mode clears and key RAM blocking (second
            review, case 4), ``presetn`` held over four IPC blocks after an
            even and an odd number of settings copies, with the settings in
-           force unchanged until the copy after it, APB reads and writes with
+           force unchanged until the copy after it and ``SYNCED`` never
+           falling in back-to-back reads from the release, APB reads and writes with
            ``presetn`` falling at eight points from a period before the setup
            phase to a period after the access (DR-31), subordinate reads and
            writes on both RAMs with ``rst_n`` in the address phase cycle and in
@@ -92,7 +93,9 @@ resets     each reset alone in mid-traffic, at its minimum length, both
 timing     hold and dummy rates measured against their probabilities, holds at
            rate 8 costing exactly one cycle in eight, two boots giving
            different timing, a reseed equal to generator 1's state, with
-           entropy words offered in every cycle of each core reset (DR-34)
+           entropy words offered in every cycle of each core reset (DR-34),
+           the order of three ready slots against the pick rule and a model
+           of the expander
 =========  ====================================================================
 
 Results
@@ -227,26 +230,29 @@ Survivors
 ~~~~~~~~~
 
 The sign-off command drew the same six survivors on both revisions before
-these parts. One is now caught, three are shown equivalent, and two are
-left.
+these parts. Three are now caught, and the other three are equivalent at
+the ports by the arguments below, though the command still counts them as
+survivors.
 
 - The APB running indication stuck at 1 where it clears the ``clk`` half of
-  both crossings (``melrose_reset.sv``, mutant 1). Synthesis reads the copy
-  take, the copy commit and the alarm send straight from the running
-  indication, so they still wait for the APB reset. With the acknowledge
-  raised at the edge that sets ``ALARM``, the difference left is a transfer
-  whose acknowledge the ``clk`` half has sampled in the cycle in which it
-  sees the reset indication. The design sends it again and the mutant drops
-  it, but the bit was set before the reset in both, and the interface
-  allows either outcome after the release. Elsewhere the mutant keeps the
-  request up through the reset and the ``pclk`` half takes it after its
-  release, sooner than the design's new transfer and within the 275 ns
-  bound. We applied the mutant by hand to a copy of that RTL (the reset
-  branches of both ``clk`` halves never taken) and ran the twelve runs of
-  this bench: all but ``dma`` (the code RAM miss above) pass, and the
-  ``presetn`` sweep at seed 2 sets the bit again 36 times instead of 38. The
-  mutant is not equivalent. No test from the interface can kill it unless
-  the rule fixes the outcome of that race.
+  both crossings (``melrose_reset.sv``, mutant 1). Caught by ``resets``.
+  Synthesis reads the copy take, the copy commit and the alarm send
+  straight from the running indication, so they still wait for the APB
+  reset, but the ``clk`` half keeps its settings acknowledge through
+  ``presetn``. After an odd number of copies the ``pclk`` side, cleared to
+  an even toggle, then takes that acknowledge for the one of its reset-value
+  copy. ``SYNCED`` rises for two ``pclk`` periods and falls again while the
+  ``clk`` side takes a copy that was never sent. The plan clears the
+  ``clk`` half while the other domain is in reset, so that no half sees a
+  phantom toggle (sections Resets and Minimum lengths), and the interface
+  sends the reset values as a copy that ``SYNCED`` reports (section
+  Settings crossing and the run bit). The long ``presetn`` rounds of
+  ``resets`` now read ``STATUS`` back to back from the release, with no
+  settings write in between, and fail when ``SYNCED`` falls once it has
+  risen. At seed 11 the odd round reads ``00001111111111`` on the RTL and
+  ``00101111111111`` with the mutant. The settings in force are the same
+  with the mutant, and its alarm outcomes are among those the interface
+  allows, so the earlier parts could not see it.
 - A stuck bit in generator 1's Xorshift step (``melrose_rng.sv``, mutant
   15). Caught by the zeroing reseed of ``timing``, in which no offset raises
   alarm 5 with the mutant. The sign-off run with both design changes
@@ -269,12 +275,22 @@ left.
   in the dummy operands could only show in power.
 - Bit 0 of one pairwise residue (digits 4 and 5) in the rank among three
   ready slots (``melrose_issue.sv``, mutant 26 on the base and 27 on the
-  final revision). Not equivalent: it changes the pick in some cycles, while
-  the residue of the 26-bit draw stays uniform to about one part in ten
-  million, so no rate moves. With the expander now modelled in the bench, a
-  test still needs the bits of the random word that decide the pick and
-  the cycle in which they are drawn, and a program whose timing shows the
-  order of three ready slots. It is not written.
+  final revision). Caught by ``timing``. The residue stays uniform to about
+  one part in ten million, so no rate moves, and the plan said only that the
+  pick has equal weight. Its sections Issue rules and Expander now give the
+  rule: the rank among three ready slots is the 25-bit number of bits 95 to
+  83 above bits 29 to 18, modulo 3, drawn from the word of the cycle before,
+  and the rank among two is bit 18. ``timing`` runs 48 trials of a bundle
+  with a multiply among three independent slots and a reader of the product
+  in the fourth. ``mcycle`` read before and after the bundle gives the
+  multiply's place among the three issues. The bench steps its own model of
+  the three generators from the boot words that it sent and predicts every
+  place from the rule, with the integer residue rather than the RTL's tree
+  of base-4 digits. The cycle at which a seed enters its generator is not
+  specified, so the model is tried at offsets of -8 to 8 cycles, and exactly
+  one must explain all 48 trials. On the RTL that is offset 2 on both
+  revisions (seeds 3, 12, 21 and 22 tried). With the mutant no offset
+  explains them, and the best explains 36 of 48 at seed 12.
 - The replay select taken without the replay ready term (``melrose.sv``,
   mutant 95). Equivalent at the ports. The mutant differs only in cycles
   with ``replay_open`` high and no access parked. ``replay_open`` needs
@@ -298,6 +314,41 @@ left.
   [1:0] equal to 2, and no take lies between them. The mutant loads the
   index at that take instead of at the next, so it holds the same generator
   at every apply, for any input sequence.
+
+Tests for the crossing clear and the pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``SYNCED`` reads of ``resets`` and the pick trials of ``timing`` are
+described with mutants 1 and 26 above. We ran ``signoff run
+signoff/melrose_NAME.toml --only bench,mutants,coverage`` on both revisions,
+from a clean export of commit ``0db95eb`` (before) and of commit
+``5e3d391`` (after). Before that, mutant 26 applied by hand to a copy of
+``melrose_issue.sv`` failed ``timing`` at seeds 3, 12, 21 and 22, which all
+pass on the RTL, and ``resets`` passed on the RTL at seeds 1 to 6 and 11.
+
+=============================  ============  ============  ============  ============
+figure                         base before   base after    final before  final after
+=============================  ============  ============  ============  ============
+bench items passing            16 of 16      16 of 16      16 of 16      16 of 16
+lines covered                  99.94 %       99.94 %       99.94 %       99.94 %
+branches covered               99.84 %       99.84 %       99.85 %       99.85 %
+mutants caught, all modules    27 of 30      29 of 30      27 of 30      29 of 30
+control mutants caught         18 of 20      18 of 20      18 of 20      18 of 20
+survivors                      1, 17, 26,    17, 95, 100   1, 17, 27,    17, 95, 100
+                               95, 100                     95, 100
+RTL simulation time            3.56 s        3.74 s        3.68 s        3.70 s
+=============================  ============  ============  ============  ============
+
+Survivor 17 is the shadow entry fault of the list above, numbered 18 on
+earlier RTL. ``resets`` now takes 85,288 cycles (217 more) and ``timing``
+60,809 (1,766 more). With one core each on a shared machine, the command
+took 17 and 19 minutes for the base and final revisions, mostly in the
+mutant build.
+
+The pick trials rest on the rule that the plan now states, which was read
+from the RTL as it stands. A change of the bits or the residue in
+``melrose_issue.sv`` must therefore change the plan and the bench's model
+with it.
 
 Reset rules at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
