@@ -453,11 +453,10 @@ mutant on, so main has no coverage or mutant figure with this bench.
 Known misses
 ~~~~~~~~~~~~
 
-- ``resets`` fails on the RTL of main (commit ``412b771``) on both
-  revisions, on DR-31, DR-32 and DR-33 (table above). It passes once the
-  port changes of commit ``9203ac2`` are merged. Until then the sign-off
-  command's bench check fails, and its coverage and mutant checks cannot
-  run.
+- None open. ``resets`` failed on the RTL of commit ``412b771`` on both
+  revisions, on DR-31, DR-32 and DR-33 (table above), and passes since the
+  port changes of commit ``9203ac2``; the sign-off runs of r10 and r11 pass
+  bench, coverage and mutants on both revisions.
 
 Not covered
 -----------

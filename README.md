@@ -128,18 +128,21 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 - Test command, as CI runs it: `make ci`.
 - Flow stages of a revision (`melrose_base` or `melrose_final`): `make
   synth-REV`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `gds-`, then
-  `eco-REV`, the post-route repair, which writes the flow variant `eco`,
-  and `eco-fix-REV`, the last-violation round on it (variant `eco_fix`,
-  timed on the extraction of the sign-off run in `build/signoff/REV`).
+  `eco-REV`, the post-route repair on the sign-off command's extraction
+  (variant `eco`), and `eco-fix-REV`, the last-violation round on the
+  extraction of that result (variant `eco_fix`, the closing database).
   `handoff-REV` (or `make handoff` for both) writes the hand-off views (GDS,
   LEF, Liberty, SPEF and the SDC of each mode at three corners, netlists with
   and without supplies, and a manifest) from it into `build/REV/handoff/`, and
   `check-handoff-REV` reads them back. `make compare-revisions` compares the
   two revisions' outline, pins, macros and scan chains. Results land under
   `build/REV/`.
-- `make signoff` builds both revisions to GDS, repairs them, writes their
-  hand-off views, runs the sign-off command on each, reads the views back
-  against its report, and then runs the own checks.
+- `make signoff` builds both revisions side by side from synthesis through
+  both repair rounds, then runs the sign-off command on each closing
+  database, writes and reads back the hand-off views, reports the clock
+  trees and runs the own checks, and compares the revisions. It ends with
+  `MAKE SIGNOFF PASSED` or `MAKE SIGNOFF FAILED`. `make integration-tables
+  RUN=NAME` then writes the generated tables of `doc/integration.rst`.
 - Bench programs: `python3 model/gen_cases.py` regenerates `tests/cases/`.
 
 ## Layout of the repository
