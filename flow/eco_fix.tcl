@@ -67,14 +67,19 @@ foreach name [lsort -unique $slow_ports] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
-  set port_net [odb::dbNet_create $block eco_port_drive_[incr port_drivers]_net]
+  # The port keeps its net, whose name the netlist gives the port; the loads
+  # move to a new net behind the buffer.
+  set loads [$net getITerms]
+  set load_net [odb::dbNet_create $block eco_port_drive_[incr port_drivers]_net]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_port_drive_$port_drivers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
   puts "Port $name now drives eco_port_drive_$port_drivers"
 }
 puts "Input ports given a driver: $port_drivers"
