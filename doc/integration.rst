@@ -356,7 +356,24 @@ Base and final revisions
 
 Nothing differs at the boundary. The outline, every pin position, the SRAM
 placement and orientation, the supply straps and the scan chain count are
-equal, and the revision comparison shows it.
+equal, and the revision comparison shows it. On the closing databases of
+run r11b (``make compare-revisions``, variant ``eco_fix`` of both
+revisions) it read, with ``REVISION COMPARISON PASSED``:
+
+==============================  ===========================================
+item                            base and final
+==============================  ===========================================
+die                             (0, 0) to (2080, 1300), same
+core                            (10.08, 7.56) to (2069.76, 1288.98), same
+pins                            389, each with the same name, layer and
+                                position
+macros                          14, each with the same master, position
+                                and orientation (code row A and key RAMs
+                                MX, code row B and data row R0)
+scan chains                     8 on both, all closed; chains 0 to 6 hold
+                                721 or 722 registers on the base and 729 or
+                                730 on the final, chain 7 153 on both
+==============================  ===========================================
 
 - The final revision executes the scalar AES-32 and SHA-256 instructions. The
   base revision traps on them as illegal instructions.

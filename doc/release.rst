@@ -1,75 +1,83 @@
 Melrose-CPU release notes
 =========================
 
-Release 1.0 is not declared. The closing run r09 (``runs/r09_closing_run.rst``)
-built both revisions with ``make signoff`` from a clean checkout of commit
-``1c98506``. The base revision reached its sign-off run and its hand-off
-views, and the final revision stopped at global route, so the pair that the
-release needs does not exist yet. On the base, the last-violation round
-(``make eco-fix-melrose_base``, commit ``e07378c``) was followed by a whole
-sign-off run from commit ``277d777``, which gave ``SIGNOFF PASS
-melrose_base: 28 passed``. Only the base revision is signed off.
+Release 1.0 is not declared. The closing run r11
+(``runs/r11_closing_run.rst``) built both revisions with ``make signoff``
+from a clean checkout of commit ``74901d1`` through the repair, and was
+stopped when the base's last-violation round had broken the netlist's port
+``test_mode``. The round was mended (``acde49d``), and the closing steps
+(last-violation round, sign-off, views, clock reports, own checks and the
+views' read-back) ran again as r11b from a clean checkout of ``acde49d`` on
+r11's databases. The base revision is at ``SIGNOFF PASS``. The release
+needs both revisions at ``SIGNOFF PASS`` from one ``make signoff`` on one
+commit, which has not happened, so ``signoff run --release`` was not run.
 
 Revisions
 ---------
 
-=============  ==============================================  =====================================
-revision       state in r09                                    sign-off verdict
-=============  ==============================================  =====================================
-melrose_base   routed, repaired, views built and read back     OPEN (slack: hold -6.9 ps on one
-                                                               endpoint; electrical: 20 slew pins)
-melrose_base   last-violation round (variant ``eco_fix``)      PASS (28 passed)
-melrose_final  stopped at global route (GRT-0116)              not run
-=============  ==============================================  =====================================
+=============  =================================================  ======================================
+revision       state in r11b                                      sign-off verdict
+=============  =================================================  ======================================
+melrose_base   routed, repaired, last-violation round, views      SIGNOFF PASS (28 passed), setup
+               built and read back, own checks pass               +0.080 ns, hold +0.030 ns
+melrose_final  routed, repaired, last-violation round             FINAL_RELEASE_VERDICT
+=============  =================================================  ======================================
 
-Views of the base revision
---------------------------
+Views
+-----
 
-``make handoff`` wrote these views from the repaired database of r09, and
-``make check-handoff`` read them back against it without a difference. The
-sizes and SHA-256 checksums are those of the manifest (``MANIFEST`` beside
-the views). They are built, never committed.
+``make handoff`` wrote these views from each revision's closing database
+(variant ``eco_fix``) in r11b, and ``make check-handoff`` read them back
+against it (LEF and GDS outline and pins, netlists' cells, the Liberty
+models in a trial top against the flat timing of the block). The sizes and
+SHA-256 checksums are those of the manifest beside the views
+(``build/REV/handoff/MANIFEST``). Views are built, never committed.
+
+Base revision (manifest line: ``melrose_base from
+build/melrose_base/results/ihp-sg13g2/melrose_base/eco_fix/6_final.odb,
+commit acde49d``):
 
 =======================  ==========  ================================================================
 file                     bytes       sha256
 =======================  ==========  ================================================================
-melrose.gds              65940794    e77237334be338ec952457a8863499a61804b190b7e8ec20ca5244873ea614e7
-melrose.lef              124434      8bad2a55fadf2fb9577e0f720521cc0e3207b3077e1c63aadc453db5b7d41ba2
-melrose.v                6166320     535b568c832b466d808d5b1bec3a9a194a216337fa42ea7838e582cc4e7c1562
-melrose_lvs.v            7625938     16ebe635cd7efdf1d6b9506874d3119dd4d0cbac934d0f9804a8ec902e09f5c5
-melrose_slow.lib         262000      acef572e4f67b5d64e754f349a0310a2fad9784876749ca3ed146f8aa80278e5
-melrose_typ.lib          262018      82af196c3a1dd86a8db071dce807898b295d211829486af3df35b49e1c01d6c6
-melrose_fast.lib         262025      42a7fd378c4bc774926fd4d3376bdef543cc5c446a50e86425c1d728a73cf8bb
-melrose_slow.spef        56550484    42dd40d2108a5e67ec321bd4e5223b7fb500a9b85383333285381e7ef7a847a1
-melrose_typ.spef         56550481    1060ed6e89e63c742c363f3c1cf0d53849b43587f6c0dd872edfac5712b042dc
-melrose_fast.spef        56550484    4635b8cb17ad396da8ab1df1b0c6d19fb9cc46ff7d9081c80c500ffbb7eef9d0
-melrose_func_slow.sdc    173722      b66df0d211d1143ba9d40623d77ffeb6352f95e8ff0d3b467b5bb81a8bc4e211
-melrose_func_typ.sdc     173722      c7e9f65403f6d013f53e9b38747762f22da248752bf2206860f0c6db311ea39b
-melrose_func_fast.sdc    173722      51e52ebabf71b732e88d9a9d72801461ba0e028772ce67540138917e5a080a02
-melrose_shift_slow.sdc   174411      3f0c2f6c50b8e3bd472d0fd70a86d053fd5e8422a3b112e0aac9aeccf27983bc
-melrose_shift_typ.sdc    174411      9e508b8df0fa96fb723b6c3e66e0217711540fde8e633d1956fe3d23237332dd
-melrose_shift_fast.sdc   174411      6994d6b2ab5b82161509bcc7f4dd5128c4c02df30f59330924a4d28fa72e2482
+melrose.gds              65992170    a84b9fcef640e448c8215eb09f67f5e7dc632d7a1dba2d18373d6eb3a5c341d0
+melrose.lef              125136      d6b111306a032842fe33a238d6483e4e72ff84492b9dcaf1a1a1f0582c07d9ab
+melrose.v                6221667     544c7a1804ad15f34913c44ea8f6730ecb4b94fb6ed91b7066b2730edf167567
+melrose_lvs.v            7688395     98e17636ab04bb89e2711cfe1578c539281d6612d8bf64a955443255ca5cb00f
+melrose_slow.lib         262948      16667222aba8a27f83aad5318b5145c4609a667f225720f988caabab08760ba7
+melrose_slow.spef        56758769    ebb400a981c7ef1541c57fe8984beb5eba9e3da948ae39dcb5f2da4f1491d231
+melrose_func_slow.sdc    162922      f93f66bb1363520754637200c5e144fb83eb279864ba75b315a7dca3b3814c60
+melrose_shift_slow.sdc   163575      27b2f5bce53bf5fddc210e4b3afeecbdfce229448782a101fed3584843852753
+melrose_typ.lib          262966      6a5abd4e07039b8227e8a535af1d60c76afbdba852e7acf713d1fdf96c6dba60
+melrose_typ.spef         56758766    bace1e1e659cf3c3b8e63f2981ebd0e144099b477781b983f74d5ff06ac1cbaf
+melrose_func_typ.sdc     162424      51001b459e1ddcc1e2dd044c61ee931e16cf0ba8eb5863c891ef4a47e58e554d
+melrose_shift_typ.sdc    163059      9dac27c1df6bfe059b6e4d6b39e45f1b112fed7d97ef7a6d3f686695f75c2fb6
+melrose_fast.lib         262983      b8b49176f44d110bd0f7257600b51ad1a685372f399bb96c500e39e759cac3f1
+melrose_fast.spef        56758769    dfed2963ec88c05eb7d950413ee187d2c5b9ab42fbd259963b703927bf763dfd
+melrose_func_fast.sdc    165590      6fe8c22e5c8440c8711625f0018275dd7d1e7e7bbd3882018e0e5d6968fc8af8
+melrose_shift_fast.sdc   166241      1cdbdd995b5d22fe459b033c7e6ecbed128f53bb74586e4bd7772cc340dc966f
 =======================  ==========  ================================================================
 
-These views are of the database before the last-violation round
-(``eco_fix``), and of the RTL before the reset-port changes.
+FINAL_VIEWS
 
 Open items
 ----------
 
-- The final revision is not routed on the RTL of r09 (congestion after the
-  repair at global route).
-- Utilization: 55.0 % on the base against 52 % +- 2; the final revision
-  cannot reach 56 % in the same outline.
-- The clk register spread on the routed base is 0.671 ns against the
-  plan's 0.30 ns.
-- The RTL after r09 changes the ports' behaviour in reset (DR-31 to DR-33)
-  and has no layout yet.
+- One command: the closing state comes from r11 (``74901d1``, through the
+  repair) and r11b (``acde49d``, the closing steps), not from one
+  ``make signoff`` on one commit.
+- FINAL_OPEN_ITEM
+- Utilization: 56.2 % on the base (r11b) against 52 % +- 2 and 59.2 % on
+  the final (r10) against 56 % +- 2; both are listed in
+  ``signoff/pending``.
+- The ``clk`` register spread is 0.644 ns on the base against the plan's
+  budget of 0.30 ns (clock report of r11b, slow corner).
 
 Not run
 -------
 
-The final revision's routing, sign-off, views and own checks; the revision
-comparison on r09; ``signoff run --release`` on either revision; the
-integration figures of ``doc/integration.rst`` from r09, which still give
-r07's.
+``signoff run --release`` on either revision; one ``make signoff`` from a
+clean checkout that reaches the closing state of both revisions; the
+integration figures of ``doc/integration.rst`` from r11b (they still give
+r07's); the lock comparison inside the clean checkouts (no locked copy
+there; ``signoff lock`` passes in the project).

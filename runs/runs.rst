@@ -347,3 +347,39 @@ that the run did not reach.
      - -
      - 937,660 um2, 59.2 %
      - ``r10_first_full_closing_run.rst``
+   * - r11
+     - both
+     - 74901d1
+     - closing run through the repair (register-tree step, 0.05 ns margin); stopped after the base's sign-off found test_mode broken in the netlist (structure)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``r11_closing_run.rst``
+   * - r11b
+     - base
+     - acde49d
+     - last-violation round, sign-off, views, own checks on r11's databases: SIGNOFF PASS (28 passed)
+     - +0.080
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 48,862
+     - 880,572 um2, 55.6 %
+     - ``r11_closing_run.rst``
+   * - r11b
+     - final
+     - acde49d
+     - repair, last-violation round, sign-off on r11's routed database; slack, clocks, electrical, LVS pass
+     - +0.085
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - -
+     - 936,521 um2, 59.1 %
+     - ``r11_closing_run.rst``
