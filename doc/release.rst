@@ -20,7 +20,8 @@ revision       state in r11b                                      sign-off verdi
 =============  =================================================  ======================================
 melrose_base   routed, repaired, last-violation round, views      SIGNOFF PASS (28 passed), setup
                built and read back, own checks pass               +0.080 ns, hold +0.030 ns
-melrose_final  routed, repaired, last-violation round             FINAL_RELEASE_VERDICT
+melrose_final  routed, repaired, last-violation round, views      FAIL (27 passed; drc: one M2.b
+               built and read back, own checks pass               marker)
 =============  =================================================  ======================================
 
 Views
@@ -58,7 +59,31 @@ melrose_func_fast.sdc    165590      6fe8c22e5c8440c8711625f0018275dd7d1e7e7bbd3
 melrose_shift_fast.sdc   166241      1cdbdd995b5d22fe459b033c7e6ecbed128f53bb74586e4bd7772cc340dc966f
 =======================  ==========  ================================================================
 
-FINAL_VIEWS
+Final revision (manifest line: ``melrose_final from
+build/melrose_final/results/ihp-sg13g2/melrose_final/eco_fix/6_final.odb,
+commit acde49d``):
+
+=======================  ==========  ================================================================
+file                     bytes       sha256
+=======================  ==========  ================================================================
+melrose.gds              70401012    c4ef8208fb45ea0708e2053e93a7f8dd862b25b055e2f39b8208b373a4d5e60b
+melrose.lef              123370      bf10f09e97f188af3b2c23e3b6df60a6929c72827f75b20dcdfc654caf9296b4
+melrose.v                6653633     9b931db50bd632b2bd803570ca7f5768b3694fdefbfa4479f74abeee1225e04e
+melrose_lvs.v            8252961     0a573dc42b9d59ea187b7a94734a9e58793e05c393266499a63d1bbf85f66055
+melrose_slow.lib         262985      d6239d3d4af7857edf5834d8ad74a4f7dfaf2988c5e6c451d60a849cd142c379
+melrose_slow.spef        61837378    62e2e7e5d8072eabb47f7e39c2561814499a93df54158d1a2cec3955a8f193ce
+melrose_func_slow.sdc    169190      7773301752fc3d489afb5a572bc30386e795a2daa39bd3ade7fb3eb28b3b9ebd
+melrose_shift_slow.sdc   169853      d9feb39df7faf15e69f809eee597776d26fd10f99c1be38b336d0ff62185dd91
+melrose_typ.lib          262985      3e7c36cb90e2fd522225c9e1c9b0feed95bde1ffb77b5e9b6ad39e4bf962e9ed
+melrose_typ.spef         61837375    68fc918d27d0e915637ce54366a9de87df43ea407fb71e7fb20d2f70de7b99e0
+melrose_func_typ.sdc     164722      d1db1d313c3f99d8049e49df0f415a5ae2ac3584fe87aaaa59b552a2bd8d7ab6
+melrose_shift_typ.sdc    165381      25d44bf02b19add4bf0c7497db46ef3e51c977a9ec5e9cf36de6cbb15a478bf8
+melrose_fast.lib         262987      7ad4d98896b38633523f066b44c580c2ef963c4842b4f332a6af614620e2669f
+melrose_fast.spef        61837378    f877b165664f8e216797e31d5b145b774f63ab7e08fe15d567afb8944805bfcd
+melrose_func_fast.sdc    161058      62d6a415b92b1accad887bf2db69494bc73339bcc5a77f06c075b15ac6067002
+melrose_shift_fast.sdc   161683      178efc6c8ba16a5cd2066d9ea3f4984957bffd82f6c908eb50fad549f84715bb
+=======================  ==========  ================================================================
+
 
 Open items
 ----------
@@ -66,7 +91,8 @@ Open items
 - One command: the closing state comes from r11 (``74901d1``, through the
   repair) and r11b (``acde49d``, the closing steps), not from one
   ``make signoff`` on one commit.
-- FINAL_OPEN_ITEM
+- The final revision fails sign-off on one DRC marker (M2.b, Metal2 space
+  or notch 0.21 um, at 1749.60, 876.29 um); all other checks pass.
 - Utilization: 56.2 % on the base (r11b) against 52 % +- 2 and 59.2 % on
   the final (r10) against 56 % +- 2; both are listed in
   ``signoff/pending``.

@@ -1,5 +1,5 @@
 r10: both revisions routed on the reset-port RTL
-===============================================
+================================================
 
 ``make signoff NUM_CORES=6 SIGNOFF_ARGS=--record`` ran as one command from a
 clean checkout of commit ``0db95eb``. It was the first run of the RTL with
@@ -28,7 +28,8 @@ global-route repair, end WNS / failing endpoints  -0.122 / 38     -0.063 / 3
 global-route layer use, Metal2 to Metal5 (%)      57/56/24/28     62/60/29/35
 detailed route                                    24 min, 0       27 min, 0
 routed WNS, flow extraction                       +0.03           +0.09
-repair on sign-off parasitics: before / after     -0.172 / -0.003 -0.062 / +0.056
+repair on sign-off parasitics: before / after     -0.172 /        -0.062 /
+                                                  -0.003          +0.056
 last-violation round: its view of setup           -0.043          +0.013
 far-end loads moved behind a repeater             34              22
 clk register spread after routing (budget 0.30)   0.721           0.882

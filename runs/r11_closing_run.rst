@@ -41,8 +41,10 @@ detailed route violations at the end              0               0
 routed WNS, flow extraction (6_finish.rpt)        +0.03           +0.06
 free / gated register mean before the step        2.879 / 2.648   3.188 / 3.030
 delay stages taken out                            2               1
-repair: setup before / after                      -0.034 / +0.055 -0.032 / +0.053
-repair: hold at fast before / after               +0.023 / +0.030 +0.005 / +0.031
+repair: setup before / after                      -0.034 /        -0.032 /
+                                                  +0.055          +0.053
+repair: hold at fast before / after               +0.023 /        +0.005 /
+                                                  +0.030          +0.031
 SRAM clock offset on extraction after the trim    0.810           0.858
 ================================================  ==============  ==============
 
@@ -95,21 +97,22 @@ Results of r11b
 ================================================  ==============  ==============
 figure                                            base            final
 ================================================  ==============  ==============
-last-violation round: setup before / after        +0.014 / +0.078 -0.062 / +0.085
+last-violation round: setup before / after        +0.014 /        -0.062 /
+                                                  +0.078          +0.085
 far-end loads moved; slow ports given a driver    26; test_mode   17; test_mode
 sign-off setup WNS, slow                          +0.080          +0.085
 sign-off hold WNS, fast                           +0.030          +0.025
 slew, capacitance, fanout pins over               0               0
 clk register spread, slow (budget 0.30)           0.644           0.866
 SRAM clock offset, slow (0.7 to 0.9)              0.805           0.845
-placed cells (sign-off)                           48,862          FINAL_PLACED
+placed cells (sign-off)                           48,862          53,282
 cell area, layout check; utilization (pending)    880,572 um2;    936,521 um2;
                                                   55.6 %          59.1 %
-power over the workload, typical                  78.5 mW         FINAL_POWER
-                                                  (clock 40.6)
-static IR drop, worst rail                        0.20 %          FINAL_IR
-DRC                                               0 (43 min)      FINAL_DRC
-sign-off verdict                                  PASS            FINAL_VERDICT
+power over the workload, typical                  78.5 mW         85.5 mW
+                                                  (clock 40.6)    (clock 46.4)
+static IR drop, worst rail                        0.20 %          0.19 %
+DRC                                               0 (43 min)      1 (35 min)
+sign-off verdict                                  PASS            FAIL: drc
 ================================================  ==============  ==============
 
 The base's sign-off run::
@@ -127,7 +130,17 @@ over 1.0 ns in either mode at three corners.
 
 On the final revision the repair's +0.053 ns became -0.062 ns once routed,
 more than the 0.05 ns margin; the last-violation round took it to +0.085
-ns on its own view, and sign-off read +0.085 ns. FINAL_TEXT
+ns on its own view, and sign-off read +0.085 ns. Its sign-off run::
+
+  FAIL  drc          3 of 4 items passed, 2099 s
+          fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1749.60, 876.29) in melrose
+  SIGNOFF FAIL melrose_final (not signed off): 27 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The router reported 0 violations on that database; the marker is one the
+router's checker did not flag. Its own checks (scan shift, four-state
+reset, layout with utilization pending, stricter antenna deck) and the
+views' read-back passed. The revision comparison of the two closing
+databases passed (outline, 389 pins, 14 macros, 8 closed chains).
 
 The register-tree step brought the free and gated register means together
 (base 2.662 against 2.648 ns), but the full spread stays at 0.64 to 0.87 ns:

@@ -374,12 +374,12 @@ that the run did not reach.
    * - r11b
      - final
      - acde49d
-     - repair, last-violation round, sign-off on r11's routed database; slack, clocks, electrical, LVS pass
+     - repair, last-violation round, sign-off, views, own checks on r11's routed database: SIGNOFF FAIL on one DRC marker (M2.b; 27 passed)
      - +0.085
      - 0
      - +0.025
      - 0
-     - 0
-     - -
+     - 1 (sign-off)
+     - 53,282
      - 936,521 um2, 59.1 %
      - ``r11_closing_run.rst``

@@ -19,21 +19,21 @@ melrose_base,synth_cells,42490
 melrose_base,timed_endpoints,34050
 melrose_base,wire_length_um,3.65e+06
 melrose_final,bench_branch_cycles,5
-melrose_final,bench_cycles,49397
+melrose_final,bench_cycles,49041
 melrose_final,bench_ipc_permille,1000
 melrose_final,bench_load_use_cycles,3
-melrose_final,bench_mix_end_ns,439010
-melrose_final,bench_mix_start_ns,49209
-melrose_final,cell_area_um2,863380
+melrose_final,bench_mix_end_ns,468377
+melrose_final,bench_mix_start_ns,81522
+melrose_final,cell_area_um2,946095
 melrose_final,core_area_um2,2.63932e+06
 melrose_final,die_area_um2,2.704e+06
 melrose_final,excepted_endpoints,602
 melrose_final,exceptions,17
-melrose_final,hold_slack_ns,0.027048
+melrose_final,hold_slack_ns,0.024948
 melrose_final,max_delays_ns,39.444
 melrose_final,period_ns,8.194
-melrose_final,power_mw,77.8336
-melrose_final,setup_slack_ns,-2.19111
-melrose_final,synth_cells,44558
-melrose_final,timed_endpoints,34649
-melrose_final,wire_length_um,3.92174e+06
+melrose_final,power_mw,85.5249
+melrose_final,setup_slack_ns,0.084776
+melrose_final,synth_cells,45573
+melrose_final,timed_endpoints,34376
+melrose_final,wire_length_um,4.12463e+06

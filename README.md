@@ -6,9 +6,9 @@ of four instructions, issue picks independent ones in random order and injects
 dummy operations on random data, and any pipeline stage can be held for one
 cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
-instructions. The base revision is at `SIGNOFF PASS` (28 passed) and the
-final revision passes slack, clocks, electrical, structure and crossings
-(run r11b, whose DRC was still running when this commit was written). Release 1.0 is not declared: the closing state
+instructions. The base revision is at `SIGNOFF PASS` (28 passed). The final
+revision fails sign-off on one DRC marker (Metal2 spacing, M2.b) and passes
+the other 27 checks (run r11b). Release 1.0 is not declared: the closing state
 comes from `make signoff` on one commit up to the repair (r11) and from the
 closing steps run again on its databases from a later commit (r11b), not
 from one command.
@@ -36,14 +36,14 @@ the current commit.
 | throughput, independent code, countermeasures off | 1000 permille | 1000 | 1000 | bench `workload`, r11b |
 | taken branch to first issue of target | <= 5 cycles | 5 | 5 | bench `latency`, r11b |
 | load to dependent issue | <= 4 cycles | 3 | 3 | bench `latency`, r11b |
-| size (plan: about 30,000 / 32,500 instances) | reported | 42,490 synthesised, 48,862 placed | see run record | r11b |
+| size (plan: about 30,000 / 32,500 instances) | reported | 42,490 synthesised, 48,862 placed | 45,573 synthesised, 53,282 placed | r11b |
 | utilization in one outline | 52 % / 56 % | 55.6 % (880,572 um2 of cells) | 59.1 % (936,521 um2 of cells) | r11b |
 | SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.805 ns | 0.845 ns | r11b clock report |
 | clk register spread, slow (plan budget) | <= 0.30 ns | 0.644 ns | 0.866 ns | r11b clock report |
-| static IR drop per rail | <= 3 % | 0.20 % | passes (figure in the run record) | r11b |
-| power over the workload, typical | reported | 78.5 mW (clock 40.6) | see run record | r11b |
-| DRC, LVS | clean | clean | LVS clean; DRC not finished | r11b |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | not reached (DRC running) | r11b |
+| static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | r11b |
+| power over the workload, typical | reported | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | r11b |
+| DRC, LVS | clean | clean | LVS clean; DRC 1 marker (M2.b at 1749.60, 876.29) | r11b |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | FAIL (27 passed; failed: drc) | r11b |
 
 ## Status
 
@@ -80,12 +80,12 @@ Closed:
 
 Open:
 
-- The final revision: r11b's sign-off run had passed every check it had
-  reached (slack, clocks, electrical, structure, crossings, LVS, IR, power,
-  gate-level simulation, equivalence, bench, coverage, mutants, antenna,
-  routing) with DRC still running; its own checks (scan shift, four-state
-  reset, layout, stricter antenna deck) passed; its views and their
-  read-back had not finished. It is not signed off.
+- The final revision (r11b): `SIGNOFF FAIL melrose_final: 27 passed;
+  failed: drc`, on one marker, `M2.b: Min. Metal2 space or notch: 0.21 um`
+  at (1749.60, 876.29). Slack (+0.085 ns setup, +0.025 ns hold), clocks,
+  electrical, structure, crossings, LVS, IR, power, gate-level simulation,
+  equivalence, bench, coverage, mutants and antenna pass; its own checks
+  and the views' read-back pass. It is not signed off.
 - One command: `make signoff` from a clean checkout ran through the repair
   of both revisions in r11, but was stopped after the base's last-violation
   round had broken the netlist's port (fixed in `acde49d`). The closing
