@@ -196,6 +196,20 @@ $(addprefix eco-fix-,$(REVISIONS)): eco-fix-%:
 	cp $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_1_fill.sdc $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.sdc
 	$(call orfs,$*) FLOW_VARIANT=eco_fix do-6_report do-gds
 
+# DRC MARKERS
+# A round on the closing database (variant eco_fix) that routes again the
+# signal nets at the markers of its sign-off DRC run (build/signoff/REVISION)
+# and writes the variant eco_drc; sign it off with VARIANT=eco_drc.
+$(addprefix drc-fix-,$(REVISIONS)): drc-fix-%:
+	$(PYTHON) scripts/drc_nets.py --odb $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.odb \
+	  --out $(BUILD_DIR)/signoff/$*/drc_nets.txt $(BUILD_DIR)/signoff/$*/drc/*.lyrdb
+	$(call orfs,$*) FLOW_VARIANT=eco_drc run RUN_SCRIPT=$(CURDIR)/flow/drc_fix.tcl RUN_LOG_NAME_STEM=6_0_drc_fix \
+	  ECO_DB=$(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.odb DRC_NETS=$(BUILD_DIR)/signoff/$*/drc_nets.txt \
+	  ECO_SPEF_SLOW=$(BUILD_DIR)/signoff/$*/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(BUILD_DIR)/signoff/$*/parasitics/fast_1p32V_m40C.spef
+	cp $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc/6_1_fill.sdc $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc/6_final.sdc
+	$(call orfs,$*) FLOW_VARIANT=eco_drc do-6_report do-gds
+
 # SUPPLY FEED POINTS
 # Prints the [power] sources of the sign-off configuration for the current
 # floorplan: the chip's TopMetal2 straps are taken as horizontal pairs at
