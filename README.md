@@ -133,6 +133,10 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   trees and runs the own checks, and compares the revisions. It ends with
   `MAKE SIGNOFF PASSED` or `MAKE SIGNOFF FAILED`. `make integration-tables
   RUN=NAME` then writes the generated tables of `doc/integration.rst`.
+- `make drc-fix-REV` routes again the signal nets at the markers of the
+  closing database's sign-off DRC run (`build/signoff/REV`) and writes the
+  variant `eco_drc`; `make signoff-REV VARIANT=eco_drc` judges it. It is not
+  part of `make signoff`.
 - Bench programs: `python3 model/gen_cases.py` regenerates `tests/cases/`.
 
 ## Layout of the repository
