@@ -11,7 +11,9 @@ change to the chip's floorplan. The ports and registers are specified in
 Figures measured on a layout are marked with the run that made them. They
 stand in tables generated from that run (section Measured figures), so that a
 later run replaces them with one command (section Rebuilding the views). The
-present figures come from run r07, which is not signed off (see ``README.md``).
+present figures come from run r11b: the base revision is signed off there,
+and the final revision failed sign-off on one DRC marker (see ``README.md``).
+Figures in the text that name run r07 are that run's.
 
 Outline and pins
 ----------------

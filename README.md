@@ -103,8 +103,9 @@ Open:
   with no tree below them stay the earliest.
 - Release 1.0 is not declared, and `signoff run --release` was not run:
   both revisions must reach `SIGNOFF PASS` from one `make signoff` on one
-  commit. The integration figures of `doc/integration.rst` are still
-  r07's; the revision comparison there is r11b's.
+  commit. The integration tables and the revision comparison of
+  `doc/integration.rst` are r11b's; some figures in its text still name
+  r07.
 
 ## Tools
 
