@@ -103,7 +103,6 @@ Not run
 -------
 
 ``signoff run --release`` on either revision; one ``make signoff`` from a
-clean checkout that reaches the closing state of both revisions; the
-integration figures of ``doc/integration.rst`` from r11b (they still give
-r07's); the lock comparison inside the clean checkouts (no locked copy
+clean checkout that reaches the closing state of both revisions; the lock
+comparison inside the clean checkouts (no locked copy
 there; ``signoff lock`` passes in the project).
