@@ -8,9 +8,12 @@ stopped when the base's last-violation round had broken the netlist's port
 ``test_mode``. The round was mended (``acde49d``), and the closing steps
 (last-violation round, sign-off, views, clock reports, own checks and the
 views' read-back) ran again as r11b from a clean checkout of ``acde49d`` on
-r11's databases. The base revision is at ``SIGNOFF PASS``. The release
-needs both revisions at ``SIGNOFF PASS`` from one ``make signoff`` on one
-commit, which has not happened, so ``signoff run --release`` was not run.
+r11's databases. The base revision reached ``SIGNOFF PASS`` there. The
+final revision failed on one DRC marker, which a scripted round
+(``make drc-fix-melrose_final``, r11c, commit ``a8d6354``) removed; its
+sign-off run then gave ``SIGNOFF PASS``. The release needs both revisions
+at ``SIGNOFF PASS`` from one ``make signoff`` on one commit, which has not
+happened. RELEASE_VERDICTS
 
 Revisions
 ---------
@@ -21,7 +24,8 @@ revision       state in r11b                                      sign-off verdi
 melrose_base   routed, repaired, last-violation round, views      SIGNOFF PASS (28 passed), setup
                built and read back, own checks pass               +0.080 ns, hold +0.030 ns
 melrose_final  routed, repaired, last-violation round, views      FAIL (27 passed; drc: one M2.b
-               built and read back, own checks pass               marker)
+               built and read back, own checks pass               marker); after the DRC marker
+                                                                  round (r11c): SIGNOFF PASS
 =============  =================================================  ======================================
 
 Views
@@ -89,10 +93,11 @@ Open items
 ----------
 
 - One command: the closing state comes from r11 (``74901d1``, through the
-  repair) and r11b (``acde49d``, the closing steps), not from one
+  repair), r11b (``acde49d``, the closing steps) and, for the final
+  revision, r11c (``a8d6354``, the DRC marker round), not from one
   ``make signoff`` on one commit.
-- The final revision fails sign-off on one DRC marker (M2.b, Metal2 space
-  or notch 0.21 um, at 1749.60, 876.29 um); all other checks pass.
+- The final revision's views above are of r11b's database (variant
+  ``eco_fix``), which has the DRC marker; FINAL_VIEWS_STATE
 - Utilization: 56.2 % on the base (r11b) against 52 % +- 2 and 59.2 % on
   the final (r10) against 56 % +- 2; both are listed in
   ``signoff/pending``.

@@ -146,3 +146,26 @@ The register-tree step brought the free and gated register means together
 (base 2.662 against 2.648 ns), but the full spread stays at 0.64 to 0.87 ns:
 within each group the leaf nets still spread by about 0.4 ns after
 routing, and the gate copies with no tree below them remain the earliest.
+
+DRC marker round r11c
+---------------------
+
+The one marker on the final revision is closed by a scripted round on its
+closing database (``make drc-fix-melrose_final``, commit ``a8d6354``,
+variant ``eco_drc``): ``scripts/drc_nets.py`` reads the markers of the
+sign-off DRC run and lists the 119 signal nets whose pins span the marker
+(2 um margin); the round removes their wires and routes them again with the
+repair stage's closing steps (no cell changes; detailed route 503, 46, 24,
+0 violations). Its timing on the sign-off extraction read setup +0.085 ns
+and hold +0.025 ns before the reroute. The whole sign-off run on the result
+(``make signoff-melrose_final VARIANT=eco_drc SIGNOFF_ARGS=--record`` from a
+clean checkout of ``a8d6354``)::
+
+  PASS  drc          3 of 3 items passed, 2243 s
+  figures: ... setup_slack_ns=0.084778 hold_slack_ns=0.024948 ...
+  SIGNOFF PASS melrose_final: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Both revisions are therefore at ``SIGNOFF PASS``: the base on variant
+``eco_fix`` (r11b), the final on variant ``eco_drc`` (r11c). Neither comes
+from one ``make signoff`` on one commit, and the DRC marker round is not
+part of ``make signoff``.

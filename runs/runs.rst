@@ -383,3 +383,15 @@ that the run did not reach.
      - 53,282
      - 936,521 um2, 59.1 %
      - ``r11_closing_run.rst``
+   * - r11c
+     - final
+     - a8d6354
+     - DRC marker round on r11b's closing database (119 nets routed again), whole sign-off: SIGNOFF PASS (28 passed)
+     - +0.085
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 53,282
+     - 936,521 um2, 59.1 %
+     - ``r11_closing_run.rst``

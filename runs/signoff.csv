@@ -32,8 +32,8 @@ melrose_final,exceptions,17
 melrose_final,hold_slack_ns,0.024948
 melrose_final,max_delays_ns,39.444
 melrose_final,period_ns,8.194
-melrose_final,power_mw,85.5249
-melrose_final,setup_slack_ns,0.084776
+melrose_final,power_mw,85.5238
+melrose_final,setup_slack_ns,0.084778
 melrose_final,synth_cells,45573
 melrose_final,timed_endpoints,34376
 melrose_final,wire_length_um,4.12463e+06

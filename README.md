@@ -6,9 +6,9 @@ of four instructions, issue picks independent ones in random order and injects
 dummy operations on random data, and any pipeline stage can be held for one
 cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
-instructions. The base revision is at `SIGNOFF PASS` (28 passed). The final
-revision fails sign-off on one DRC marker (Metal2 spacing, M2.b) and passes
-the other 27 checks (run r11b). Release 1.0 is not declared: the closing state
+instructions. Both revisions are at `SIGNOFF PASS` (28 passed each): the
+base after its last-violation round (run r11b), the final after a further
+round that routed again the nets at its one DRC marker (run r11c). Release 1.0 is not declared: the closing state
 comes from `make signoff` on one commit up to the repair (r11) and from the
 closing steps run again on its databases from a later commit (r11b), not
 from one command.
@@ -23,7 +23,9 @@ Layout figures come from the closing run r11 (`runs/r11_closing_run.rst`):
 `make signoff` from a clean checkout of commit `74901d1` through synthesis,
 placement, tree, routing and the repair, and its continuation r11b from a
 clean checkout of commit `acde49d` (the last-violation round, the sign-off
-runs, views and own checks on r11's databases). Bench, mutant and coverage
+runs, views and own checks on r11's databases); the final revision's DRC,
+sign-off verdict and layout picture come from r11c, a DRC marker round on
+r11b's database from a clean checkout of commit `a8d6354`. Bench, mutant and coverage
 figures are those of r11b's sign-off runs, whose checkout holds the bench of
 the current commit.
 
@@ -42,8 +44,8 @@ the current commit.
 | clk register spread, slow (plan budget) | <= 0.30 ns | 0.644 ns | 0.866 ns | r11b clock report |
 | static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | r11b |
 | power over the workload, typical | reported | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | r11b |
-| DRC, LVS | clean | clean | LVS clean; DRC 1 marker (M2.b at 1749.60, 876.29) | r11b |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | FAIL (27 passed; failed: drc) | r11b |
+| DRC, LVS | clean | clean | clean (r11c; r11b had one M2.b marker) | r11b |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed), r11c | r11b |
 
 ## Status
 
@@ -66,6 +68,14 @@ Closed:
   check, the layout check (utilization open, pending), the stricter
   antenna deck, and the clock report (no clock pin over 1.0 ns in either
   mode at three corners).
+- The final revision: r11b's sign-off gave 27 passed and one DRC marker
+  (M2.b, Metal2 space 0.21 um, at 1749.60, 876.29), which the router's
+  checker had not flagged. The scripted DRC marker round
+  (`make drc-fix-melrose_final`, variant `eco_drc`) routed the 119 signal
+  nets at the marker again, and the whole sign-off run on it gave
+  `SIGNOFF PASS melrose_final: 28 passed` (r11c; setup +0.085 ns, hold
+  +0.025 ns, DRC 0 in 37 minutes). Its own checks and views on r11b's
+  database passed; on r11c's they were being rebuilt when this was written.
 - Correlation: the flow's wire model is fitted to the sign-off command's
   extraction (`runs/r07_timing_correlation.rst`). The repair stage now
   also takes the tree builder's delay stages out ahead of the free
@@ -80,17 +90,12 @@ Closed:
 
 Open:
 
-- The final revision (r11b): `SIGNOFF FAIL melrose_final: 27 passed;
-  failed: drc`, on one marker, `M2.b: Min. Metal2 space or notch: 0.21 um`
-  at (1749.60, 876.29). Slack (+0.085 ns setup, +0.025 ns hold), clocks,
-  electrical, structure, crossings, LVS, IR, power, gate-level simulation,
-  equivalence, bench, coverage, mutants and antenna pass; its own checks
-  and the views' read-back pass. It is not signed off.
 - One command: `make signoff` from a clean checkout ran through the repair
   of both revisions in r11, but was stopped after the base's last-violation
   round had broken the netlist's port (fixed in `acde49d`). The closing
   steps were then run as r11b on r11's databases, so the closing state does
-  not yet come from one command on one commit.
+  not yet come from one command on one commit, and the DRC marker round
+  (r11c) is a further step outside `make signoff`.
 - Utilization (pending): the base fills 55.7 % against 52 % +- 2 and the
   final 59.2 % against 56 % +- 2 (r10). The skew pads, the 1.0 ns
   transition limit and the repairs after global route add about 4 points
