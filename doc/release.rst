@@ -13,7 +13,7 @@ final revision failed on one DRC marker, which a scripted round
 (``make drc-fix-melrose_final``, r11c, commit ``a8d6354``) removed; its
 sign-off run then gave ``SIGNOFF PASS``. The release needs both revisions
 at ``SIGNOFF PASS`` from one ``make signoff`` on one commit, which has not
-happened. RELEASE_VERDICTS
+happened. ``signoff run --release`` was started on both closing databases (base ``eco_fix``, final ``eco_drc``); its verdicts are not in this commit.
 
 Revisions
 ---------
@@ -97,7 +97,7 @@ Open items
   revision, r11c (``a8d6354``, the DRC marker round), not from one
   ``make signoff`` on one commit.
 - The final revision's views above are of r11b's database (variant
-  ``eco_fix``), which has the DRC marker; FINAL_VIEWS_STATE
+  ``eco_fix``), which has the DRC marker; the views of r11c's database were not built in this commit.
 - Utilization: 56.2 % on the base (r11b) against 52 % +- 2 and 59.2 % on
   the final (r10) against 56 % +- 2; both are listed in
   ``signoff/pending``.
