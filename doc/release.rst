@@ -13,7 +13,12 @@ final revision failed on one DRC marker, which a scripted round
 (``make drc-fix-melrose_final``, r11c, commit ``a8d6354``) removed; its
 sign-off run then gave ``SIGNOFF PASS``. The release needs both revisions
 at ``SIGNOFF PASS`` from one ``make signoff`` on one commit, which has not
-happened. ``signoff run --release`` was started on both closing databases (base ``eco_fix``, final ``eco_drc``); its verdicts are not in this commit.
+happened, so release 1.0 is not declared. ``signoff run --release`` on the
+two closing databases (base ``eco_fix``, final ``eco_drc``, from the
+checkout of ``a8d6354``) gave::
+
+  SIGNOFF PASS melrose_base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS melrose_final: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Revisions
 ---------
@@ -34,8 +39,9 @@ Views
 ``make handoff`` wrote these views from each revision's closing database
 (variant ``eco_fix``) in r11b, and ``make check-handoff`` read them back
 against it (LEF and GDS outline and pins, netlists' cells, the Liberty
-models in a trial top against the flat timing of the block). The sizes and
-SHA-256 checksums are those of the manifest beside the views
+models in a trial top against the flat timing of the block). The final revision's views were written again from the
+DRC marker round's database (r11c). The sizes and SHA-256 checksums are
+those of the manifest beside the views
 (``build/REV/handoff/MANIFEST``). Views are built, never committed.
 
 Base revision (manifest line: ``melrose_base from
@@ -63,31 +69,32 @@ melrose_func_fast.sdc    165590      6fe8c22e5c8440c8711625f0018275dd7d1e7e7bbd3
 melrose_shift_fast.sdc   166241      1cdbdd995b5d22fe459b033c7e6ecbed128f53bb74586e4bd7772cc340dc966f
 =======================  ==========  ================================================================
 
-Final revision (manifest line: ``melrose_final from
-build/melrose_final/results/ihp-sg13g2/melrose_final/eco_fix/6_final.odb,
-commit acde49d``):
+Final revision, from the DRC marker round's database (manifest line:
+``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco_drc/6_final.odb,
+commit a8d6354-dirty``; the checkout differed from ``a8d6354`` only in
+``runs/signoff.csv``, which the sign-off run's ``--record`` had written),
+read back with ``HAND-OFF CHECK PASSED``:
 
 =======================  ==========  ================================================================
 file                     bytes       sha256
 =======================  ==========  ================================================================
-melrose.gds              70401012    c4ef8208fb45ea0708e2053e93a7f8dd862b25b055e2f39b8208b373a4d5e60b
-melrose.lef              123370      bf10f09e97f188af3b2c23e3b6df60a6929c72827f75b20dcdfc654caf9296b4
+melrose.gds              70396690    3ef4b2697b26e27824ce88702d49555f383e4b572ecebd0156ea18fbfc55d790
+melrose.lef              123370      13e840b06b2b6fa7b5f05bc983f4e15503bc5d0973034483c7e74580b3c40d11
 melrose.v                6653633     9b931db50bd632b2bd803570ca7f5768b3694fdefbfa4479f74abeee1225e04e
 melrose_lvs.v            8252961     0a573dc42b9d59ea187b7a94734a9e58793e05c393266499a63d1bbf85f66055
-melrose_slow.lib         262985      d6239d3d4af7857edf5834d8ad74a4f7dfaf2988c5e6c451d60a849cd142c379
-melrose_slow.spef        61837378    62e2e7e5d8072eabb47f7e39c2561814499a93df54158d1a2cec3955a8f193ce
-melrose_func_slow.sdc    169190      7773301752fc3d489afb5a572bc30386e795a2daa39bd3ade7fb3eb28b3b9ebd
-melrose_shift_slow.sdc   169853      d9feb39df7faf15e69f809eee597776d26fd10f99c1be38b336d0ff62185dd91
-melrose_typ.lib          262985      3e7c36cb90e2fd522225c9e1c9b0feed95bde1ffb77b5e9b6ad39e4bf962e9ed
-melrose_typ.spef         61837375    68fc918d27d0e915637ce54366a9de87df43ea407fb71e7fb20d2f70de7b99e0
+melrose_slow.lib         262985      26d29b9a26a262826bb8e1deeb28874066233bfa345d1433cda2cf392449bcbc
+melrose_slow.spef        61833253    cb2f6abc5089b88031a127339f47224b940f0db491e3d23e1f0545b66ddd59c2
+melrose_func_slow.sdc    163790      eb847686fa95ed83c62eb0b26498ea732d0e6f9948e895dafad7104527b33253
+melrose_shift_slow.sdc   164435      a1a387d053aa5365f31bb264d334e9ad187c65a9bd8f48db54e0625f06f48211
+melrose_typ.lib          262985      d18a3f81f19d9d6f05c9061c811e5119318c8db390ea0ce74287876b4250de54
+melrose_typ.spef         61833250    0ae87e276d584bbda8e7565be85d33ebb5c6a84a114428a030156e415f7edad8
 melrose_func_typ.sdc     164722      d1db1d313c3f99d8049e49df0f415a5ae2ac3584fe87aaaa59b552a2bd8d7ab6
 melrose_shift_typ.sdc    165381      25d44bf02b19add4bf0c7497db46ef3e51c977a9ec5e9cf36de6cbb15a478bf8
-melrose_fast.lib         262987      7ad4d98896b38633523f066b44c580c2ef963c4842b4f332a6af614620e2669f
-melrose_fast.spef        61837378    f877b165664f8e216797e31d5b145b774f63ab7e08fe15d567afb8944805bfcd
+melrose_fast.lib         262987      81fc6b1b31111abad0b095f8f79fd422ea5264cab0f7da37290349ef0b844d9c
+melrose_fast.spef        61833253    b8ba6931ca30a01ddaf5b154f1f92be19b7ae645444840b953c0a00f0e5960da
 melrose_func_fast.sdc    161058      62d6a415b92b1accad887bf2db69494bc73339bcc5a77f06c075b15ac6067002
 melrose_shift_fast.sdc   161683      178efc6c8ba16a5cd2066d9ea3f4984957bffd82f6c908eb50fad549f84715bb
 =======================  ==========  ================================================================
-
 
 Open items
 ----------
@@ -96,8 +103,6 @@ Open items
   repair), r11b (``acde49d``, the closing steps) and, for the final
   revision, r11c (``a8d6354``, the DRC marker round), not from one
   ``make signoff`` on one commit.
-- The final revision's views above are of r11b's database (variant
-  ``eco_fix``), which has the DRC marker; the views of r11c's database were not built in this commit.
 - Utilization: 56.2 % on the base (r11b) against 52 % +- 2 and 59.2 % on
   the final (r10) against 56 % +- 2; both are listed in
   ``signoff/pending``.
@@ -107,7 +112,7 @@ Open items
 Not run
 -------
 
-``signoff run --release`` on either revision; one ``make signoff`` from a
+One ``make signoff`` from a
 clean checkout that reaches the closing state of both revisions; the lock
 comparison inside the clean checkouts (no locked copy
 there; ``signoff lock`` passes in the project).

@@ -169,3 +169,18 @@ Both revisions are therefore at ``SIGNOFF PASS``: the base on variant
 ``eco_fix`` (r11b), the final on variant ``eco_drc`` (r11c). Neither comes
 from one ``make signoff`` on one commit, and the DRC marker round is not
 part of ``make signoff``.
+
+.. image:: img/r11c_final_routed.png
+   :width: 600
+
+The final revision's own checks (scan shift, four-state reset, layout with
+utilization pending, stricter antenna deck), clock report and views were
+run again on the ``eco_drc`` database and passed, with the views read back
+(``HAND-OFF CHECK PASSED``). ``signoff run --release`` on both closing
+databases from the checkout of ``a8d6354``::
+
+  SIGNOFF PASS melrose_base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS melrose_final: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+DRC took 12.5 and 13 minutes there, against 37 to 56 minutes in the runs
+above, which shared the machine with the flow.

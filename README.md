@@ -8,14 +8,15 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions. Both revisions are at `SIGNOFF PASS` (28 passed each): the
 base after its last-violation round (run r11b), the final after a further
-round that routed again the nets at its one DRC marker (run r11c). Release 1.0 is not declared: the closing state
+round that routed again the nets at its one DRC marker (run r11c), and
+`signoff run --release` passes on both. Release 1.0 is not declared: the closing state
 comes from `make signoff` on one commit up to the repair (r11) and from the
-closing steps run again on its databases from a later commit (r11b), not
-from one command.
+closing steps run again on its databases from later commits (r11b, r11c),
+not from one command.
 
-| base, r11 | final, r11 |
+| base, r11b | final, r11c |
 |---|---|
-| ![base revision, r11](runs/img/r11_base_routed.png) | ![final revision, r11](runs/img/r11_final_routed.png) |
+| ![base revision, r11b](runs/img/r11_base_routed.png) | ![final revision, r11c](runs/img/r11c_final_routed.png) |
 
 ## Targets and results
 
@@ -74,8 +75,12 @@ Closed:
   (`make drc-fix-melrose_final`, variant `eco_drc`) routed the 119 signal
   nets at the marker again, and the whole sign-off run on it gave
   `SIGNOFF PASS melrose_final: 28 passed` (r11c; setup +0.085 ns, hold
-  +0.025 ns, DRC 0 in 37 minutes). Its own checks and views on r11b's
-  database passed; on r11c's they were being rebuilt when this was written.
+  +0.025 ns, DRC 0 in 37 minutes). Its own checks (scan shift, four-state reset,
+  layout, stricter antenna deck), clock report and views were run again on
+  r11c's database and pass (`HAND-OFF CHECK PASSED`).
+- `signoff run --release` on both closing databases (base `eco_fix`,
+  final `eco_drc`, checkout of `a8d6354`): `SIGNOFF PASS melrose_base: 29
+  passed` and `SIGNOFF PASS melrose_final: 29 passed`.
 - Correlation: the flow's wire model is fitted to the sign-off command's
   extraction (`runs/r07_timing_correlation.rst`). The repair stage now
   also takes the tree builder's delay stages out ahead of the free
@@ -106,9 +111,10 @@ Open:
   together (base 2.662 against 2.648 ns), but the leaf nets of each group
   still spread by about 0.4 ns after routing, and the clock-gate copies
   with no tree below them stay the earliest.
-- Release 1.0 is not declared, and `signoff run --release` was not run:
-  both revisions must reach `SIGNOFF PASS` from one `make signoff` on one
-  commit. The integration tables and the revision comparison of
+- Release 1.0 is not declared: both revisions are at `SIGNOFF PASS`, and
+  `signoff run --release` passes on both, but not from one `make signoff`
+  on one commit, so the release run that the README's figures must be
+  compared with has not been made. The integration tables and the revision comparison of
   `doc/integration.rst` are r11b's; some figures in its text still name
   r07.
 
