@@ -90,8 +90,8 @@ Closed:
   global placement with its floorplan checks, and the early sign-off of
   both levels (`.ci/run`). It passed 5 of 5 in 17.5 minutes on a fresh
   clone of commit `6a15653` with an empty HOME; the later commits change
-  only the last-violation round (which CI does not reach), run records and
-  documents.
+  only the last-violation round and add the DRC marker round (neither
+  reached by CI), the integration tables, run records and documents.
 
 Open:
 
@@ -101,8 +101,8 @@ Open:
   steps were then run as r11b on r11's databases, so the closing state does
   not yet come from one command on one commit, and the DRC marker round
   (r11c) is a further step outside `make signoff`.
-- Utilization (pending): the base fills 55.7 % against 52 % +- 2 and the
-  final 59.2 % against 56 % +- 2 (r10). The skew pads, the 1.0 ns
+- Utilization (pending): the base fills 55.6 % against 52 % +- 2 and the
+  final 59.1 % against 56 % +- 2 (r11b). The skew pads, the 1.0 ns
   transition limit and the repairs after global route add about 4 points
   to the base; the final revision adds about 6 % of cell area, not 8 %, so
   both ranges cannot hold in one outline.
