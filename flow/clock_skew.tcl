@@ -1,3 +1,82 @@
+# REGISTER GROUPS
+# Takes out the buffer that drives the input of the instance.
+proc remove_ahead {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set stage [[$net getFirstOutput] getInst]
+  set upstream [[$stage findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  $input connect $upstream
+}
+
+proc free_registers {} {
+  set free [dict create]
+  set nets [list [[ord::get_db_block] findNet clk_regs]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set free [string map {\\ ""} "[$inst getName]/CLK"] 1
+      }
+    }
+  }
+  return $free
+}
+
+proc register_group_means {free} {
+  set sums {free 0.0 gated 0.0}
+  set counts {free 0 gated 0}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {[string match */A_CLK $name] || [string match */B_CLK $name]} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} continue
+    set group [expr {[dict exists $free $name] ? "free" : "gated"}]
+    dict set sums $group [expr {[dict get $sums $group] + [dict get $times clk slow] * 1e9}]
+    dict incr counts $group
+  }
+  return [list [expr {[dict get $sums free] / max(1, [dict get $counts free])}] \
+    [expr {[dict get $sums gated] / max(1, [dict get $counts gated])}] \
+    [dict get $counts free] [dict get $counts gated]]
+}
+
+# FREE REGISTER ROOT
+# With one leaf buffer under each clock gate, the gated registers come
+# earlier than the free ones, which sit behind the builder's delay stages
+# (base trial of this tree: 2.69 against 3.35 ns at slow). The stages ahead
+# of the free-register root are taken out first, while the free mean is
+# later than the gated mean by more than three quarters of a stage, so that
+# each gated leaf net is not padded on its own.
+proc trim_register_root {timing label} {
+  set block [ord::get_db_block]
+  set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+  set free [free_registers]
+  set stage_delay 0.11
+  for {set step 0} {$step <= 8} {incr step} {
+    eval $timing
+    sta::worst_slack_cmd max
+    lassign [register_group_means $free] free_mean gated_mean free_count gated_count
+    puts [format "Register tree %s after %d steps: free %d at %.3f ns, gated %d at %.3f ns" \
+      $label $step $free_count $free_mean $gated_count $gated_mean]
+    set driver [[[$regs_root findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    if {$free_mean - $gated_mean <= 0.75 * $stage_delay} break
+    puts "Taking out [[$driver getInst] getName] ahead of [$regs_root getName]"
+    remove_ahead $regs_root
+  }
+}
+
 # REGISTER SKEW
 # The tree builder treats each gated clock net as a tree of its own, so the
 # registers behind a clock gate come a gate and a buffer level later than

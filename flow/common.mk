@@ -76,6 +76,11 @@ export MELROSE_ECO_SETUP_PASSES = 2000
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+# Tree buffers are sized to their loads (plan: Clock tree cells). The
+# builder's own choice was sg13g2_buf_16 throughout, most of them driving
+# one or two loads (r13). Each gated net gets one sg13g2_buf_4 leaf buffer.
+export CTS_BUF_LIST = sg13g2_buf_8
+export CTS_GATED_LEAF_BUF = sg13g2_buf_4
 # Spread of the clk register arrivals at slow (plan: Skew and transition).
 export CLOCK_SKEW_BUDGET = 0.30
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

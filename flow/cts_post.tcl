@@ -3,6 +3,50 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] sram_clock.tcl]
 set_propagated_clock [all_clocks]
 
+# Moves the sinks onto a new net behind one buffer at their centre.
+proc leaf_buffer {net sinks master name net_name} {
+  set leaf_net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $leaf_net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  set leaf [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+}
+
+# GATED LEAF BUFFERS
+# A clock gate copy drives up to 8 registers close to it, but its own
+# output slew with 8 clock pins and their wire is about 170 ps at typical,
+# over the 150 ps limit. One leaf buffer at the registers' centre drives
+# them instead, so every gated register is one gate and one buffer below
+# the trunk.
+set gated_leaves 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} continue
+  incr gated_leaves
+  leaf_buffer $gated_net $sinks $::env(CTS_GATED_LEAF_BUF) clkbuf_gated_$gated_leaves clknet_gated_$gated_leaves
+}
+global_connect
+puts "Gated nets given a leaf buffer: $gated_leaves"
+
 # SINKS ON TRUNK NETS
 # The tree builder hangs a few registers straight on a net that also feeds
 # leaf buffers across a wide area, where the clock-pin slew reached 447 ps
@@ -25,22 +69,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
   if {$buffers >= 2 && [llength $sinks] > 0} {
-    set leaf_net [odb::dbNet_create [ord::get_db_block] clknet_sink_[incr trunk_sinks]]
-    $leaf_net setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    set leaf [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sink_$trunk_sinks]
-    $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $leaf setPlacementStatus PLACED
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm X] connect $leaf_net
+    incr trunk_sinks
+    leaf_buffer $net $sinks sg13g2_buf_8 clkbuf_sink_$trunk_sinks clknet_sink_$trunk_sinks
   }
 }
 global_connect
@@ -111,6 +141,7 @@ puts "Clock buffer groups made for fanout: $split_groups"
 # REGISTER SKEW AND SRAM BRANCH
 # The SRAM branch aims at the register mean, so it is tuned last.
 source [file join [file dirname [info script]] clock_skew.tcl]
+trim_register_root {estimate_parasitics -placement} "after the tree"
 balance_register_skew $::env(CLOCK_SKEW_BUDGET)
 tune_sram_branch
 

@@ -24,3 +24,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# TREE SCOPE
+# The builder gave each gated net of 2 to 8 registers a subtree of three
+# buffers (r13), and it balances gated nets against nothing. It now builds
+# clk and pclk only, and each gated net gets a single leaf buffer after the
+# tree (cts_post.tcl). CTS_ARGS replaces the flow's own arguments, so the
+# cluster and distance settings are repeated here.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets {clk pclk}]

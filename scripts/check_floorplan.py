@@ -8,12 +8,12 @@ import sys
 import tempfile
 
 UTILIZATION_TARGET = {"melrose_base": 52.0, "melrose_final": 56.0}
-# The targets hold for the routed design. The clock tree with its skew
-# pads, gate copies, hold and repair cells took the base from 45.2 % at
-# global placement to 55.0 % routed in run r09, so a placed database is
-# held 9.8 points lower (8.5 in r06, before the transition limit and the
-# skew pads).
-PLACED_GROWTH = 9.8
+# The targets hold for the routed design. The clock tree, gate copies,
+# hold and repair cells took the base from 45.6 % at global placement to
+# 50.7 % after the tree in trial r14t, and the routing stages added
+# 1.4 points more in r13, so a placed database is held 6.5 points lower
+# (9.8 in r09, with a tree of sg13g2_buf_16).
+PLACED_GROWTH = 6.5
 PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 KEEP_OUT = (15.0, 5.0, 10.0)  # um: sides, pin edge, back edge
@@ -82,7 +82,10 @@ def utilization(block, report, revision, target, tolerance):
         area = master.getWidth() * master.getHeight()
         if master.isBlock():
             macro_area += area
-        elif master.getType() == "CORE" and not re.search(r"fill|decap|tap", master.getName()):
+        # every standard cell counts, ties and antenna diodes too, as in the
+        # plan's formula, which sets only fill and decap aside
+        elif master.getType().startswith("CORE") and master.getType() != "CORE_SPACER" \
+                and not re.search(r"fill|decap", master.getName()):
             cell_area += area
     percent = 100.0 * cell_area / (core_area - macro_area)
     scale = block.getDbUnitsPerMicron() ** 2
