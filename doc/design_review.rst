@@ -8,7 +8,8 @@ The plan was then fixed, and no requirement was eased. The fixed plan was
 reviewed again in the same way, which gave DR-13 to DR-18. The later
 changes to the RTL were reviewed in the same way (DR-19 to DR-21 and DR-30
 to DR-34). DR-31 to DR-33 are faults of the ports in reset that the review
-of those changes found outside them.
+of those changes found outside them. The clock tree of release 1.1 (plan,
+Clock tree cells) was reviewed in the same way, which gave DR-35 to DR-38.
 
 Every row names the bench run or the flow or sign-off run that shows the fix.
 Bench runs are named by their ``+test`` argument.
@@ -306,6 +307,44 @@ Bench runs are named by their ``+test`` argument.
      - No failing case found.
      - bench run ``timing``, which offers words in every cycle of each core
        reset, and every run checks ``ent_ready`` in reset
+
+   * - DR-35
+     - The plan gave a leaf buffer only to the stage gates' copies. A
+       register file byte gate that drives its 8 flip-flops and 50 to
+       100 um of wire unbuffered reaches 143 to 191 ps of rising slew at
+       typical, over the 150 ps limit, on about 1,500 clock pins.
+     - serious
+     - The plan now states what the flow builds: every clock gate, copies
+       and byte gates alike, drives one ``sg13g2_buf_4`` (437 gates on the
+       base).
+     - sign-off ``clocks`` and ``electrical`` and the clock report of run r14
+   * - DR-36
+     - The cell table gave slews at typical only, while the 1.0 ns limit
+       holds at every corner. An unbuffered gate reaches 296 ps at slow.
+     - minor
+     - Slow figures added to the table. Every buffered part stays under
+       100 ps at slow.
+     - clock report of run r14 (every tree pin, both modes, three corners)
+   * - DR-37
+     - The clock OCV line assumed 1.5 ns below the common point. With a
+       trunk buffered every 100 um at about 0.12 ns a segment, far
+       registers on different branches, and free against gated registers,
+       share only the root about 2 ns above them, so the line is about
+       0.2 ns.
+     - minor
+     - Budget line restated to about 0.2 ns, leaving about 6.65 ns for
+       logic and wire.
+     - sign-off ``slack`` of run r14 (setup at slow on the extracted layout)
+   * - DR-38
+     - Chains are stitched before the tree, so a shift link can join
+       registers at the two ends of the skew window. At fast its hold
+       margin of about 0.22 ns is short of about 0.25 ns of window,
+       uncertainty and OCV.
+     - minor
+     - The plan states that the flow repairs hold on the shift paths
+       (``scan_en`` free in the flow's constraints) and that those delay
+       cells count in the size.
+     - sign-off ``slack`` of run r14 (hold in ``shift`` at fast)
 
 The review also worked the following through and found them sound: one
 instruction per cycle on straight-line code, the 5-cycle taken branch and the

@@ -552,6 +552,12 @@ needed. The chain count is frozen between revisions.
 
 - In ``shift`` both clocks run at 25 MHz (40 ns), and ``scan_en`` forces
   all clock gates on.
+- Chains are stitched before the tree is built, so a link can join
+  registers at the two ends of the skew window. At fast a link keeps about
+  0.22 ns of hold margin against about 0.25 ns of window, uncertainty and
+  OCV, so the flow repairs hold on the shift paths too (``scan_en`` is left
+  free in the flow's copy of the constraints), and those delay cells count
+  in the size.
 - With ``test_mode`` high the internal resets follow the reset pins, so the
   tester controls them, and the key RAM is never enabled.
 - Every change of ``test_mode`` clears both domains. Key words left in the
@@ -641,12 +647,15 @@ period, 9 x 13.56 MHz                           8.194
 setup uncertainty                               -0.25
 scan flop clock-to-output and setup             about -0.75
 5 % late derate on the data path                about -0.34
-clock OCV below the common point of the tree    about -0.15
-left for logic and wire at slow                 about 6.7
+clock OCV below the common point of the tree    about -0.2
+left for logic and wire at slow                 about 6.65
 ==============================================  ===========
 
-The clock OCV line assumes about 1.5 ns of latency below the common point on
-each side, and is replaced by the figure of the built tree.
+The clock OCV line takes 5 % on each side of about 2 ns of latency below the
+common point. The trunk is buffered every 100 um at about 0.12 ns a segment at
+slow, registers at the far ends of the core band sit about 1,400 um from the
+root, and registers on different main branches, as well as every pair of a
+free and a gated register, share only the root.
 
 Skew and transition
 ~~~~~~~~~~~~~~~~~~~
@@ -655,22 +664,22 @@ The data paths pay the spread of the ``clk`` register arrivals in full, so the
 tree is built to a budget of 0.30 ns at slow across every ``clk`` register,
 the SRAM branch aside. That is the window that the port registers must keep
 around the mean arrival, and it leaves about 6.4 ns of the table above for
-logic and wire. Runs r06 and r07 measured 0.51 to 0.70 ns. The tree builder
-treats each gated clock net as a tree of its own, so the registers behind a
-gate come a gate and a buffer level after the free ones, and it does not
-balance the two (its level balancing changed nothing in r08). After the tree
-is built, each leaf net whose registers come early therefore gets buffers
-ahead of its driver until it is within 70 % of the budget of the latest
-registers. This raises the register mean by about 0.2 ns, which the SRAM
-branch then follows.
+logic and wire. Runs r06 and r07 measured 0.51 to 0.70 ns. The spread comes
+from the leaf nets of the builder's register tree and from the clock gates'
+leaf nets, which the builder does not balance against each other (its level
+balancing changed nothing in r08). After the tree is built, each leaf net
+whose registers come early therefore gets buffers ahead of its driver until
+it is within 70 % of the budget of the latest registers. This raises the
+register mean by about 0.2 ns, which the SRAM branch then follows.
 
 The tree builder also hangs the free registers on a tree of their own and
 puts delay stages ahead of its root to meet the gates, on placement
 estimates. Routed, the free registers came 0.2 to 0.23 ns after the gated
 ones (r09, r10), and the worst setup paths of r10's base ran from free to
-gated registers. The repair stage therefore takes those stages out again
-on the sign-off extraction while the free registers' mean is later than
-the gated registers' by more than three quarters of a stage
+gated registers. Those stages are therefore taken out while the free
+registers' mean is later than the gated registers' by more than three
+quarters of a stage, once after the tree on placement estimates and again
+in the repair stage on the sign-off extraction
 (``runs/r10_first_full_closing_run.rst``). A clock buffer whose loads
 exceed Liberty's fanout of 8 has them split under new buffers after the
 tree.
@@ -684,6 +693,46 @@ Liberty's 2.5 ns default, and the worst paths of r06 and r07 ran
 repairs slew and capacitance with a 20 % margin from placement on, so a net
 reaches routing at about 0.8 ns at most. The clock report reads the slew at
 every pin of both trees in each mode and corner and fails above the limit.
+
+Clock tree cells
+~~~~~~~~~~~~~~~~
+
+Each part of the tree gets the smallest buffer that keeps the slew at the pins
+it drives well within 150 ps at typical. The loads below use the typical
+Liberty and 0.214 fF per um of routed wire (``runs/r07_timing_correlation.rst``).
+
+=========================  ======================================  ===================  ============  ============
+part                       load                                    cell                 slew, typ     slew, slow
+=========================  ======================================  ===================  ============  ============
+trunk segment              100 um of wire and up to two buffer     ``sg13g2_buf_8``     about 35 ps   about 50 ps
+                           inputs, about 40 fF
+leaf of the register tree  up to 8 clock pins (2.9 fF each) and    ``sg13g2_buf_8``     about 37 ps   about 56 ps
+                           50 to 100 um of wire, about 45 fF
+leaf under a clock gate    the gate's up to 8 registers, about     ``sg13g2_buf_4``     about 61 ps   about 95 ps
+                           45 fF
+clock gate, unbuffered     the same load                           ``sg13g2_slgcp_1``   143-191 ps    222-296 ps
+SRAM branch                long repeated wires to 14 macro pins    ``sg13g2_buf_16``    as built      as built
+=========================  ======================================  ===================  ============  ============
+
+Slews are the rising edge, which clocks the registers. Sign-off holds the
+clock pins to 150 ps at typical, and the constraints hold every pin to
+1.0 ns at every corner, which our clock report reads at every pin of the
+tree in each mode at slow, typical and fast.
+
+The input of ``sg13g2_buf_16`` (17 fF) weighs as much as a trunk segment's
+wire, so a tree built from it mostly drives itself. The builder chose it
+throughout when it was given no list, and in r13 its 1,987 buffers took 10 %
+of the base's cell area and 26.4 of the base's 78.5 mW
+(``runs/r14_area_recovery.rst``). The builder is now given
+``sg13g2_buf_8`` and builds ``clk`` and ``pclk`` only. It built a subtree of
+three buffers under each clock gate, the stage gates' copies and the
+register file byte gates alike, and each gate now drives a single
+``sg13g2_buf_4`` at its registers' centre instead, because the gate itself
+is over the slew limit with 8 registers. A gated register is then one
+gate and one buffer below the trunk. On placement estimates the gated and
+free registers' means came within 0.05 ns of each other at slow, and the
+register mean moved from about 3.2 to 2.9 ns (r13 against r14t), which
+lowers the clock OCV that the budget above pays.
 
 SRAM read
 ~~~~~~~~~
@@ -796,7 +845,8 @@ total                                                 14     1,055,616
 ===================================  ===============  =====  ============
 
 Utilization is the standard-cell area (fill and decap aside) over the core area
-less the macro area of 1.056 mm2. The final revision adds about 8 % of logic,
+less the macro area of 1.056 mm2. Tie cells and antenna diodes count, as they
+do in the sign-off command's cell area. The final revision adds about 8 % of logic,
 so 52 % in the base gives 52 x 1.08 = 56 % in the final revision in the same
 outline. No other definition lets the two targets agree.
 

@@ -89,7 +89,7 @@ def utilization(block, report, revision, target, tolerance):
             cell_area += area
     percent = 100.0 * cell_area / (core_area - macro_area)
     scale = block.getDbUnitsPerMicron() ** 2
-    message = (f"utilization {percent:.1f}% against {target:.0f}% +- {tolerance:.0f} "
+    message = (f"utilization {percent:.1f}% against {target:g}% +- {tolerance:g} "
                f"({cell_area / scale:.0f} um2 of cells, {(core_area - macro_area) / scale:.0f} um2 free of macros)")
     passed = abs(percent - target) <= tolerance
     reason = pending_reason(f"{revision}_utilization")
