@@ -90,7 +90,9 @@ $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 # database, scaled per corner as its timing check reads it. The Liberty
 # views are written one corner a session, without port drivers and loads
 # (MELROSE_VIEWS), and the SDC of each mode and corner from the full
-# constraints.
+# constraints. The GDS and SPEF carry the time of the build's commit in
+# place of the time they were written, so that a rebuild from the same
+# commit reproduces the manifest.
 HANDOFF_DIR ?= $(BUILD_DIR)/REVISION/handoff
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 handoff_corner_names = $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -116,6 +118,8 @@ $(addprefix handoff-,$(REVISIONS)): handoff-%:
 	  cp $(call handoff_dir,$*)/signoff_parasitics/parasitics/$${corner#*:}.spef \
 	    $(call handoff_dir,$*)/melrose_$${corner%:*}.spef || exit 1; \
 	done
+	$(PYTHON) scripts/view_dates.py --epoch $$(git -C $(CURDIR) log -1 --format=%ct) \
+	  $(call handoff_dir,$*)/melrose.gds $(call handoff_dir,$*)/melrose_*.spef
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,$*) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$${corner%:*} \
 	    VIEW_CORNER=$${corner%:*} VIEW_SDC=constraints/melrose_func.sdc MELROSE_SCAN_FREE=0 MELROSE_VIEWS=1 >/dev/null || exit 1; \
@@ -160,6 +164,26 @@ integration-tables:
 	  --report $(foreach revision,$(REVISIONS),$(SIGNOFF_DIR)/$(revision)/report.json) \
 	  --handoff $(foreach revision,$(REVISIONS),$(call handoff_dir,$(revision))) \
 	  --pins doc/integration_pins.rst --figures doc/integration_figures.rst
+
+# RELEASE COMPARISON
+# The floorplan of an earlier release (outline, pins, macros with master,
+# position and orientation, and the scan chain count) against this build's
+# closing databases. The release is exported from its commit and built
+# through placement, scan stitching included, under the build folder.
+RELEASE_REF ?= 2d101ed
+release_dir = $(BUILD_DIR)/release_$(RELEASE_REF)
+.PHONY: compare-release
+compare-release:
+	rm -rf $(release_dir) && mkdir -p $(release_dir)/checkout
+	git archive $(RELEASE_REF) | tar -x -C $(release_dir)/checkout
+	$(MAKE) -C $(release_dir)/checkout --no-print-directory BUILD_DIR=$(release_dir)/build NUM_CORES=$(NUM_CORES) \
+	  $(addprefix place-,$(REVISIONS)) >$(release_dir)/place.log
+	status=0; \
+	for revision in $(REVISIONS); do \
+	  $(PYTHON) scripts/compare_revisions.py --labels $(RELEASE_REF) this \
+	    $(release_dir)/build/$$revision/results/ihp-sg13g2/$$revision/base/3_place.odb \
+	    $(call final,$$revision)/6_final.odb || status=1; \
+	done; exit $$status
 
 # POST-ROUTE REPAIR
 # One repair round on the routed database, written as the flow variant eco

@@ -13,6 +13,8 @@ def arguments():
     parser = argparse.ArgumentParser(description="Compares outline, pins, macros and scan chains of two revisions' databases.")
     parser.add_argument("base", help="base revision database (2_floorplan.odb, or a stitched database for the chains)")
     parser.add_argument("final", help="final revision database")
+    parser.add_argument("--labels", nargs=2, default=["base", "final"], metavar=("FIRST", "SECOND"),
+                        help="names of the two databases in the table, such as two releases of one revision")
     return parser.parse_args()
 
 
@@ -121,8 +123,11 @@ def main():
         rows.append((f"  chain {chain}", texts[0], texts[1], bool(base_chains.get(chain) and final_chains.get(chain))))
 
     width = [max(len(row[column]) for row in rows) for column in range(3)]
-    print(f"base:  {options.base}\nfinal: {options.final}")
-    print(f"{'item':<{width[0]}}  {'base':<{width[1]}}  {'final':<{width[2]}}  result")
+    first_label, second_label = options.labels
+    width[1] = max(width[1], len(first_label))
+    width[2] = max(width[2], len(second_label))
+    print(f"{first_label}: {options.base}\n{second_label}: {options.final}")
+    print(f"{'item':<{width[0]}}  {first_label:<{width[1]}}  {second_label:<{width[2]}}  result")
     for item, first, second, same in rows:
         result = "same" if same else "DIFFERS"
         if item.startswith("  chain"):
