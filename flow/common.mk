@@ -50,7 +50,11 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At 0.60 the final revision's global route overflowed after repair (GRT-0116,
+# r09), and the base's stopped in the repair after global route on a
+# router fault (GRT-0183, r14) with 1,932 skew pads. At 0.55 both passed,
+# and the base's tree needed 897 pads (r14g).
+export PLACE_DENSITY = 0.55
 # Slew and capacitance are repaired with a margin from placement on, so
 # that no net reaches routing close to the SDC's transition limit.
 export SLEW_MARGIN = 20

@@ -9,11 +9,11 @@ import tempfile
 
 UTILIZATION_TARGET = {"melrose_base": 52.0, "melrose_final": 56.0}
 # The targets hold for the routed design. The clock tree, gate copies,
-# hold and repair cells took the base from 45.6 % at global placement to
-# 50.7 % after the tree in trial r14t, and the routing stages added
-# 1.4 points more in r13, so a placed database is held 6.5 points lower
-# (9.8 in r09, with a tree of sg13g2_buf_16).
-PLACED_GROWTH = 6.5
+# hold and repair cells took the base from 45.8 % at global placement to
+# 50.3 % after the tree in trial r14g, and the routing stages added 1.4
+# points more in r13, so a placed database is held 5.9 points lower (9.8 in
+# r09, with a tree of sg13g2_buf_16).
+PLACED_GROWTH = 5.9
 PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 KEEP_OUT = (15.0, 5.0, 10.0)  # um: sides, pin edge, back edge
