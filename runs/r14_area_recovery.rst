@@ -143,3 +143,49 @@ tree stage stays at +0.030 (base) and +0.026 ns (final).
 
 The cell choice and structure are in the plan (Clock tree cells), with the
 review rows DR-35 to DR-38.
+
+Run r14: ``make signoff`` on the new tree, stopped at the base's global route
+-----------------------------------------------------------------------------
+
+``make signoff NUM_CORES=6 SIGNOFF_ARGS=--record`` from a clean checkout of
+``188bf74`` (the tree of t5, at the common placement density of 0.60 for
+the base and 0.55 for the final). Synthesis, placement and the tree of
+both revisions matched the trials to the figure. The final revision went
+through global route with no overflow, repaired setup there to -0.002 ns
+(r13: -0.002) with 59 hold buffers (r13: 170), routed, and read +0.098 ns
+of setup and +0.007 ns of hold on the sign-off extraction before its
+repair round, with the free and gated registers' means at 2.543 and
+2.537 ns. The run was stopped there, once the base's fault below had a
+fix, and the final's figures come again from r15.
+
+The base stopped in the repair after global route::
+
+  [ERROR GRT-0183] Net net30397: heap underflow during 3D maze routing.
+  Error: global_route.tcl, 121 GRT-0183
+
+The fault repeated in a session of its own on r14's ``4_cts.odb`` at 4
+threads (trial g1), which shows the net: a buffer ``wire30412`` that the
+repair put at (111.8, 472.5) um, in the strip west of ``code_b0``, on a
+net from the fetch channel at (689.8, 257.0) to four loads above
+``code_b1`` at x 690 to 722 um. Its global route had gone round the row B
+macros through the west strip, and the incremental maze route of the new
+net then stopped the router. Three trials from the same database:
+
+=====  ================================================  ============================================
+trial  change                                            result
+=====  ================================================  ============================================
+g2     ``repair_design -max_wire_length 3000``            the same fault on the same net
+g3     that repair on placement estimates                a crash in the next legalization, inside
+                                                         the router's callback (``addDirtyNet``)
+g4     no resistance-aware routing                       no fault; setup repaired only to -0.638 ns
+                                                         at global route (r13: -0.122)
+=====  ================================================  ============================================
+
+None of these was kept. The base was then placed again from r14's
+floorplan at the final revision's density of 0.55 (trial r14g): its
+tree needed 897 skew pads in place of 1,932, setup at the tree stage was
+-0.396 ns in place of -0.615, and global route ended with no overflow, no
+fault and setup repaired to +0.003 ns (from -0.607), with hold at
++0.031 ns. Cell area was 725,613 um2 after global placement and 795,948
+um2 after the tree (45.8 % and 50.3 %). Both revisions now place at 0.55
+(commit ``94359d2``).

@@ -455,3 +455,75 @@ that the run did not reach.
      - 53,282
      - 936,521 um2, 59.1 %
      - ``r13_release_run.rst``
+   * - r14p
+     - base
+     - cd2314a with GPL_KEEP_OVERFLOW = 0 (trial)
+     - placement only, timing-driven placement without kept repair buffers (GPL_KEEP_OVERFLOW = 0): larger, rejected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 42,357
+     - 749,015 um2 after placement repair (r13: 732,600)
+     - ``r14_area_recovery.rst``
+   * - r14t
+     - base
+     - cd2314a with CTS_BUF_LIST (t1), 188bf74 (t5)
+     - tree stage only, on r13's placement: t1 (builder on sg13g2_buf_8) and t5 (one sg13g2_buf_4 under each gate, free-register root trimmed)
+     - -0.673 (t1), -0.615 (t5)
+     - -
+     - +0.030
+     - -
+     - -
+     - 46,747 (t1), 46,143 (t5)
+     - 823,723 (t1), 803,209 um2 (t5) after the tree (r13: 867,806)
+     - ``r14_area_recovery.rst``
+   * - r14t
+     - final
+     - cd2314a with CTS_BUF_LIST (t1), 188bf74 (t5)
+     - tree stage only, t1 and t5 as above
+     - -0.545 (t5)
+     - -
+     - +0.026
+     - -
+     - -
+     - 50,548 (t1), 50,428 (t5)
+     - 868,083 (t1), 854,700 um2 (t5) after the tree (r13: 926,574)
+     - ``r14_area_recovery.rst``
+   * - r14
+     - base
+     - 188bf74
+     - ``make signoff``: stopped in the repair after global route (GRT-0183, router fault on one buffered net)
+     - -
+     - -
+     - -
+     - 0 before repair
+     - -
+     - -
+     - -
+     - ``r14_area_recovery.rst``
+   * - r14
+     - final
+     - 188bf74
+     - same command: global route and detailed route; stopped before the repair round (setup +0.098, hold +0.007 ns on the sign-off extraction)
+     - -0.002 (global route)
+     - -
+     - +0.030 (global route)
+     - 0
+     - -
+     - -
+     - -
+     - ``r14_area_recovery.rst``
+   * - r14g
+     - base
+     - 188bf74 with PLACE_DENSITY = 0.55 (trial)
+     - placement density 0.55 from r14's floorplan through global route: no fault
+     - +0.003 (global route)
+     - -
+     - +0.031
+     - 0
+     - -
+     - -
+     - 795,948 um2 after the tree, 50.3 %
+     - ``r14_area_recovery.rst``
