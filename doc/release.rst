@@ -1,6 +1,30 @@
 Melrose-CPU release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 takes cell area out of both revisions in the frozen outline,
+so that utilization meets the specification's targets. The RTL, the
+testbench, the constraints, the floorplan, the pins and the macros are
+those of release 1.0. The changes are in the flow:
+
+- The clock tree is built from ``sg13g2_buf_8`` on the trunk and the
+  register leaves, and every clock gate drives one ``sg13g2_buf_4`` leaf
+  buffer (plan, Clock tree cells). Release 1.0's tree was
+  ``sg13g2_buf_16`` throughout, with a three-buffer subtree under each
+  clock gate.
+- The delay stages ahead of the free-register root are trimmed after the
+  tree on placement estimates, as they are on extraction in the repair
+  round.
+- Both revisions place at a density of 0.55 (1.0: 0.60 on the base).
+- The layout check counts every standard cell but fill and decap, as the
+  plan's formula does, and the sign-off command's cell area agrees with it.
+- The GDS and SPEF views carry the build commit's time in place of the
+  time they were written (``scripts/view_dates.py``).
+
+@@RELEASE11@@
+
 Release 1.0
 -----------
 

@@ -55,6 +55,30 @@ dict for {name state} $before {
   }
 }
 
+# SRAM CLOCK PINS
+# The router finds the access to the SRAMs' pins once for each kind of
+# macro, and a routed clock wire on one macro's pin then leaves no access
+# for another whose clock net is routed again (final revision of r15,
+# DRT-1231 on code_b2 when the branch round padded code_b3). Where one
+# SRAM clock net is routed again, all of them are.
+set sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set net [[$inst findITerm A_CLK] getNet]
+    if {$net ne "NULL"} {
+      lappend sram_clock_nets [$net getName]
+    }
+  }
+}
+foreach name $sram_clock_nets {
+  if {[dict exists $reroute $name]} {
+    foreach other $sram_clock_nets {
+      dict set reroute $other 1
+    }
+    break
+  }
+}
+
 # The global router has already removed the wires of the nets it saw
 # change. This catches any other.
 set changed_nets 0

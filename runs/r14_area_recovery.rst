@@ -189,3 +189,21 @@ fault and setup repaired to +0.003 ns (from -0.607), with hold at
 +0.031 ns. Cell area was 725,613 um2 after global placement and 795,948
 um2 after the tree (45.8 % and 50.3 %). Both revisions now place at 0.55
 (commit ``94359d2``).
+
+Candidates not taken
+--------------------
+
+- Transition margin. On r14g's globally placed base, the placement repair
+  stage inserted 1,134 buffers in 155 nets at the 20 % slew and
+  capacitance margin and 1,068 in 129 nets without it (``repair_design``
+  on ``3_3_place_gp.odb``, 2 threads), so the margin alone adds 66
+  buffers there, about 0.05 points. Most of that stage's buffers serve
+  fanout. The margin stays. The repair inside timing-driven global
+  placement, which keeps far more buffers, was not measured at a
+  different margin.
+- Tie cells (0.62 points). Most drive the SRAMs' test inputs, one cell
+  per pin beside it, with no antenna diode on those nets. Sharing them
+  would save up to about 0.45 points, and was not needed for the band.
+- A scripted downsizing of cells off the critical paths (8.2 and 9.1
+  points above the smallest size of each function in r13, most of it the
+  tree's ``sg13g2_buf_16``, which the new tree removes). Not built.
