@@ -23,7 +23,73 @@ those of release 1.0. The changes are in the flow:
 - The GDS and SPEF views carry the build commit's time in place of the
   time they were written (``scripts/view_dates.py``).
 
-@@RELEASE11@@
+Release 1.1 is not declared yet. No ``make signoff`` has brought both
+revisions to ``SIGNOFF PASS`` on the 1.1 flow. Run r15
+(``runs/r15_release_candidate_run.rst``), from a clean checkout of
+``94359d2``, brought the base revision through every check of ``signoff run --release`` but ``record``, whose stored figures are release 1.0's (29 passed): setup +0.141 ns, hold +0.028 ns, 51.2 % utilization and 60.4 mW against 78.5 mW. The final revision was routed with no violation
+at 55.0 % and stopped in its repair round on a router fault, fixed in
+``b9537b9`` in a trial on the same database. The views and their manifests
+are written here from the release run once it has been made.
+
+Area by class
+~~~~~~~~~~~~~
+
+Base revision, release 1.0 (r13) against r15, from
+``scripts/area_accounting.py`` with the sign-off command's per-instance
+power over the workload at typical. The final revision has no closing
+database on the 1.1 flow yet.
+
+================================================  =========  =======  ======  =========  =======  ======
+class                                             cells 1.0  um2 1.0  mW 1.0  cells r15  um2 r15  mW r15
+================================================  =========  =======  ======  =========  =======  ======
+scan flops and other sequential cells             5,216      331,522  20.72   5,216      331,585  20.64 
+synthesized logic                                 24,192     280,142  3.36    24,192     279,996  3.26  
+port buffers and timing-driven placement          9,078      92,823   3.47    9,289      95,018   3.55  
+clock tree, builder buffers                       1,987      90,130   26.38   937        22,101   15.52 
+clock tree, skew pads                             981        14,239   6.27    897        13,020   2.29  
+slew, capacitance and fanout repair at placement  1,185      10,589   0.04    1,134      9,747    0.02  
+tie cells                                         1,347      9,776    0.00    1,347      9,776    0.00  
+clock gate copies                                 274        8,451    1.27    295        9,099    1.07  
+antenna diodes, SRAM nets                         1,480      8,056    0.00    1,485      8,083    0.00  
+clock tree, builder delay buffers                 170        7,711    3.87    0          0        -     
+repair after global route (design and setup)      425        6,566    0.09    289        5,278    0.12  
+hold repair after the tree                        379        6,180    0.07    99         1,617    0.06  
+clock gates                                       163        5,028    0.34    163        5,028    0.33  
+synthesized logic, buffers                        903        5,011    0.14    903        4,975    0.14  
+clock tree, builder dummy loads                   334        3,896    0.90    267        3,509    0.91  
+hold repair after global route                    198        3,233    0.08    0          0        -     
+clock tree, SRAM branch                           83         2,134    1.34    81         2,105    1.28  
+repair after the tree (design and setup)          148        1,856    0.16    180        1,880    0.16  
+antenna diodes, router                            237        1,290    0.00    192        1,045    0.00  
+post-route repair                                 43         617      0.10    32         463      0.09  
+last-violation round                              28         408      0.00    10         154      0.00  
+clock tree, sink and fanout buffers               11         259      0.11    19         448      0.19  
+standard cells, fill and decap aside              48,862     889,918  68.73   47,485     811,576  50.58 
+of which above the smallest size of the function  8,423      130,096  -       7,686      65,346   -     
+clock tree, gated leaf buffers                    0          0        -       458        6,648    0.95  
+================================================  =========  =======  ======  =========  =======  ======
+
+
+Floorplan against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's closing database of r15 and the final's routed database of r15
+against release 1.0's, built from ``2d101ed`` through placement and scan
+stitching: outline, core, 389 pins, 14 macros with master, position and
+orientation, and 8 scan chains are the same on both revisions
+(``runs/r15_release_candidate_run.rst``).
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 builds from its own commit with the tools named in the README:
+``git worktree add ../melrose-1.0 2d101ed``, then ``make signoff`` in that
+folder. Its GDS and SPEF views carry the time they were written, so a
+rebuild gives other checksums for ``melrose.gds`` and the three SPEF files
+at the same sizes, while the other views match the manifests below byte
+for byte. ``make compare-release`` in a later checkout builds 1.0's
+placement from ``2d101ed`` by ``git archive`` and compares it with that
+checkout's closing databases.
 
 Release 1.0
 -----------

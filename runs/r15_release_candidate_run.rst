@@ -24,7 +24,7 @@ detailed route (minutes, violations at the end)   53, 0           45, 0
 cell area routed, utilization                     810,915 um2,    871,262 um2,
                                                   51.2 %          55.0 %
 free / gated register mean on extraction          2.407 / 2.394   2.543 / 2.537
-  (r13)                                           (2.879 / 2.648) (3.188 / 3.030)
+free / gated register mean, r13                   2.879 / 2.648   3.188 / 3.030
 repair round: setup, hold before                  +0.138, -0.004  +0.098, +0.007
 repair round: setup, hold after                   +0.138, +0.031  stopped, below
 last-violation round: setup, hold after           +0.141, +0.028  -
@@ -45,11 +45,127 @@ The final revision's repair round stopped in its detailed route::
 The round had padded the SRAM branch on extraction (pins spread 0.147 ns,
 offset 0.787 ns, then one stage behind the branch root for an offset of
 0.857 ns). The same round ran again in a session of its own on the same
-databases up to its detailed route (trial ed): the cells within 12 um of
-the pin, ``clk_sram_leaf_8`` under it among them, stand where the routed
-database has them, and the pin's net is driven by that leaf buffer
-as before, so the legalization of the round did not move a cell onto the
-pin. The cause is not found. The run went on with the base revision
-alone, and the final revision has no closing database on this commit.
+databases up to its detailed route (trial ed, 4 threads): the cells within
+12 um of the pin, ``clk_sram_leaf_8`` under it among them, stand where the
+routed database has them, and the pin's net keeps its wire. The padded pin
+is ``code_b3``'s, whose clock net lost its wire, while ``code_b2`` is of
+the same master and orientation. The router finds access to the macros'
+pins once for each kind, and ``code_b2``'s routed clock wire is taken to
+leave no access for the kind. The repair rounds now route every SRAM clock
+net again where one of them is routed again (commit ``b9537b9``). With
+that, the same round on the same databases (trial ed2, 4 threads) routed
+to 0 violations (73, 3, 3, 0). The round without the change was not run
+again at 4 threads, so the fault itself was seen at 6 threads only.
 
-@@BASE@@
+The run went on with the base revision alone, and the final revision has
+no closing database on this commit.
+
+The base revision
+-----------------
+
+The base's DRC marker round found the sign-off DRC clean on the
+last-violation round's database, which is the closing database (variant
+``eco_drc``). ``signoff run --release`` from the project checkout, lock
+compared, on that database took 12 minutes::
+
+  PASS  slack        42 of 42 items passed, 258 s
+  PASS  power        4 of 4 items passed, 562 s
+  PASS  lvs          11 of 11 items passed, 617 s
+  PASS  drc          3 of 3 items passed, 646 s
+  PASS  ir           2 of 2 items passed, 704 s
+  FAIL  record       19 of 21 items passed, 0 s
+          fail cell_area_um2: 8.1158e+05, recorded as 8.8992e+05 (within 1.78e+04)
+          fail power_mw: 60.389, recorded as 78.543 (within 1.57)
+  figures: ... cell_area_um2=8.1158e+05 ... power_mw=60.389 period_ns=8.194 setup_slack_ns=0.14086 hold_slack_ns=0.027589 ...
+  SIGNOFF FAIL melrose_base (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the layout passes. ``record`` compares the figures with
+``runs/signoff.csv``, which holds release 1.0's, and the two that fail are
+the ones that this release sets out to move: cell area 8.8 % down and
+power 23 % down. The sign-off run of ``make signoff``, with ``--record``,
+writes r15's figures there.
+
+The own checks of the base passed in the run: four-state reset, layout
+(utilization 51.2 % against 52 % +- 2, with no pending row), scan shift
+through the 8 chains, and the stricter antenna deck. The clock report of
+the closing database at slow reads a ``clk`` register spread of 0.355 ns
+(r13: 0.643 ns) and the SRAM branch 0.657 ns ahead of the register mean
+(0.613 to 0.712 ns), under the plan's 0.7 to 0.9 ns. The repair round had
+set the branch to 0.791 ns on the extraction before its rerouting, which
+moved it by 0.13 ns (r13: 0.05 ns). The worst clock-pin slew at slow is
+0.154 ns, and no pin is over 1.0 ns.
+
+Cell area and power by class, ``scripts/area_accounting.py`` on r15's
+base build with the ``--release`` run's per-instance power::
+
+  class                                                  cells        um2  points      mW
+  scan flops and other sequential cells                   5216     331585   20.94   20.64
+  synthesized logic                                      24192     279996   17.68    3.26
+  port buffers and timing-driven placement                9289      95018    6.00    3.55
+  clock tree, builder buffers                              937      22101    1.40   15.52
+  clock tree, skew pads                                    897      13020    0.82    2.29
+  tie cells                                               1347       9776    0.62    0.00
+  slew, capacitance and fanout repair at placement        1134       9747    0.62    0.02
+  clock gate copies                                        295       9099    0.57    1.07
+  antenna diodes, SRAM nets                               1485       8083    0.51    0.00
+  clock tree, gated leaf buffers                           458       6648    0.42    0.95
+  repair after global route (design and setup)             289       5278    0.33    0.12
+  clock gates                                              163       5028    0.32    0.33
+  synthesized logic, buffers                               903       4975    0.31    0.14
+  clock tree, builder dummy loads                          267       3509    0.22    0.91
+  clock tree, SRAM branch                                   81       2105    0.13    1.28
+  repair after the tree (design and setup)                 180       1880    0.12    0.16
+  hold repair after the tree                                99       1617    0.10    0.06
+  antenna diodes, router                                   192       1045    0.07    0.00
+  post-route repair                                         32        463    0.03    0.09
+  clock tree, sink and fanout buffers                       19        448    0.03    0.19
+  last-violation round                                      10        154    0.01    0.00
+  standard cells, fill and decap aside                   47485     811576   51.25   50.58
+  of which above the smallest size of the function        7686      65346    4.13
+  core area free of macros 1583699 um2
+
+Against release 1.0 (r13), the builder's buffers went from 90,130 to
+22,101 um2 and from 26.4 to 15.5 mW, the pads from 6.3 to 2.3 mW, the
+hold cells from 577 to 99, and the delay buffers ahead of the
+free-register root are gone. The standard cells draw 50.6 mW against
+68.7 mW.
+
+The floorplan of the base's closing database against release 1.0's,
+built from ``2d101ed`` through placement and scan stitching
+(``compare_revisions.py --labels 2d101ed r15``, as ``make
+compare-release`` runs it)::
+
+  2d101ed: /var/cache/melrose/run_r13/build/release_2d101ed/build/melrose_base/results/ihp-sg13g2/melrose_base/base/3_place.odb
+  r15: /var/cache/melrose/run_r15/build/melrose_base/results/ihp-sg13g2/melrose_base/eco_drc/6_final.odb
+  item                       2d101ed                                                r15                                                    result
+  die                        (0, 0) to (2080, 1300)                                 (0, 0) to (2080, 1300)                                 same
+  core                       (10.08, 7.56) to (2069.76, 1288.98)                    (10.08, 7.56) to (2069.76, 1288.98)                    same
+  pins                       389                                                    389                                                    same
+  macros                     14                                                     14                                                     same
+    u_mem.u_code_a0.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (149.28, 7.56) MX      RM_IHPSG13_1P_512x32_c2_bm_bist (149.28, 7.56) MX      same
+    u_mem.u_code_a1.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (604.32, 7.56) MX      RM_IHPSG13_1P_512x32_c2_bm_bist (604.32, 7.56) MX      same
+    u_mem.u_code_a2.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (1059.36, 7.56) MX     RM_IHPSG13_1P_512x32_c2_bm_bist (1059.36, 7.56) MX     same
+    u_mem.u_code_a3.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (1514.4, 7.56) MX      RM_IHPSG13_1P_512x32_c2_bm_bist (1514.4, 7.56) MX      same
+    u_mem.u_code_b0.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (149.28, 302.4) R0     RM_IHPSG13_1P_512x32_c2_bm_bist (149.28, 302.4) R0     same
+    u_mem.u_code_b1.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (604.32, 302.4) R0     RM_IHPSG13_1P_512x32_c2_bm_bist (604.32, 302.4) R0     same
+    u_mem.u_code_b2.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (1059.36, 302.4) R0    RM_IHPSG13_1P_512x32_c2_bm_bist (1059.36, 302.4) R0    same
+    u_mem.u_code_b3.u_macro  RM_IHPSG13_1P_512x32_c2_bm_bist (1514.4, 302.4) R0     RM_IHPSG13_1P_512x32_c2_bm_bist (1514.4, 302.4) R0     same
+    u_mem.u_data0.u_macro    RM_IHPSG13_1P_512x32_c2_bm_bist (149.28, 1005.48) R0   RM_IHPSG13_1P_512x32_c2_bm_bist (149.28, 1005.48) R0   same
+    u_mem.u_data1.u_macro    RM_IHPSG13_1P_512x32_c2_bm_bist (604.32, 1005.48) R0   RM_IHPSG13_1P_512x32_c2_bm_bist (604.32, 1005.48) R0   same
+    u_mem.u_data2.u_macro    RM_IHPSG13_1P_512x32_c2_bm_bist (1059.36, 1005.48) R0  RM_IHPSG13_1P_512x32_c2_bm_bist (1059.36, 1005.48) R0  same
+    u_mem.u_data3.u_macro    RM_IHPSG13_1P_512x32_c2_bm_bist (1514.4, 1005.48) R0   RM_IHPSG13_1P_512x32_c2_bm_bist (1514.4, 1005.48) R0   same
+    u_mem.u_key0.u_macro     RM_IHPSG13_1P_256x32_c2_bm_bist (149.28, 498.96) MX    RM_IHPSG13_1P_256x32_c2_bm_bist (149.28, 498.96) MX    same
+    u_mem.u_key1.u_macro     RM_IHPSG13_1P_256x32_c2_bm_bist (1514.4, 498.96) MX    RM_IHPSG13_1P_256x32_c2_bm_bist (1514.4, 498.96) MX    same
+  scan chains                8                                                      8                                                      same
+    chain 0                  721 registers                                          721 registers                                          closed
+    chain 1                  722 registers                                          722 registers                                          closed
+    chain 2                  722 registers                                          722 registers                                          closed
+    chain 3                  722 registers                                          722 registers                                          closed
+    chain 4                  722 registers                                          722 registers                                          closed
+    chain 5                  722 registers                                          722 registers                                          closed
+    chain 6                  722 registers                                          722 registers                                          closed
+    chain 7                  153 registers                                          153 registers                                          closed
+  REVISION COMPARISON PASSED
+
+The final revision's routed database compares the same way with release
+1.0's final (outline, 389 pins, 14 macros, 8 chains).

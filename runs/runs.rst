@@ -527,3 +527,27 @@ that the run did not reach.
      - -
      - 795,948 um2 after the tree, 50.3 %
      - ``r14_area_recovery.rst``
+   * - r15
+     - base
+     - 94359d2
+     - ``make signoff`` from a clean checkout: flow, repair, last-violation round, DRC marker round (clean); ``--release`` on the closing database: 29 passed, FAIL ``record`` (cell area and power against 1.0's stored figures)
+     - +0.141
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 47,485
+     - 811,576 um2, 51.2 %
+     - ``r15_release_candidate_run.rst``
+   * - r15
+     - final
+     - 94359d2
+     - same command: routed with no violation; the repair round stopped on DRT-1231 at ``code_b2``'s A_CLK (fixed in ``b9537b9``, trial ed2 routed to 0)
+     - +0.098 (flow on extraction, before repair)
+     - -
+     - +0.007 (same)
+     - 0
+     - 0
+     - -
+     - 871,262 um2, 55.0 % (routed, before repair)
+     - ``r15_release_candidate_run.rst``

@@ -31,6 +31,7 @@ TREE_NAMES = [
     ("clock tree, skew pads", re.compile(r"^clk_skew_pad_")),
     ("clock tree, SRAM branch", re.compile(r"^clk_?sram")),
     ("clock tree, sink and fanout buffers", re.compile(r"^clkbuf_(sink|split)_")),
+    ("clock tree, gated leaf buffers", re.compile(r"^clkbuf_gated_")),
     ("clock tree, builder buffers", re.compile(r"^clkbuf_")),
     ("clock tree, builder delay buffers", re.compile(r"^delaybuf_")),
     ("clock tree, builder dummy loads", re.compile(r"^clkload")),

@@ -8,108 +8,110 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions.
 
-Release 1.0: both revisions are at `SIGNOFF PASS` from one `make signoff`
-run as one command on a clean checkout of commit `2d101ed` (run r13,
-`runs/r13_release_run.rst`): `SIGNOFF PASS melrose_base: 28 passed`,
-`SIGNOFF PASS melrose_final: 28 passed`, own checks, views' read-back and
-revision comparison passed, `MAKE SIGNOFF PASSED`. `signoff run --release`
-on both closing databases, with the lock compared, passes (base 30
-passed, final 30 passed). The utilization of both revisions stays open,
-listed in `signoff/pending` with the figures of r13.
+Release 1.0 (commit `2d101ed`, run r13) is the signed-off state of both
+revisions: `SIGNOFF PASS` from one `make signoff` on a clean checkout, and
+`signoff run --release` passing on both closing databases. Its utilization
+stayed open (55.6 % and 59.1 % as release 1.0 counted it).
 
-| base, r13 | final, r13 |
+Release 1.1, which takes cell area out of both revisions in the frozen
+outline, is not declared yet. Its flow (commit `94359d2`) sizes the clock
+tree to its loads and places both revisions at a density of 0.55. The
+candidate run r15 from a clean checkout of that commit brought the base
+revision through every check of `signoff run --release` but `record` (29 passed), whose stored figures are release 1.0's: the base now has 811,580 um2 of cells against 889,920 and draws 60.4 mW against 78.5, with utilization in its band on both revisions
+after routing. The final revision's repair round stopped on a router fault
+(DRT-1231 at an SRAM clock pin), which commit `b9537b9` fixes in a trial on
+the same database, but no `make signoff` has run with that fix.
+
+| base, r15 (release 1.1 candidate) | final, r13 (release 1.0) |
 |---|---|
-| ![base revision, r13](runs/img/r13_base_routed.png) | ![final revision, r13](runs/img/r13_final_routed.png) |
+| ![base revision, r15](runs/img/r15_base_routed.png) | ![final revision, r13](runs/img/r13_final_routed.png) |
 
 ## Targets and results
 
-All figures come from r13 (`make signoff` on a clean checkout of commit
-`2d101ed`): its sign-off runs, clock reports and own checks, and the
-`--release` runs on its closing databases. r12 and r12b (commit `8af9739`)
-gave the same figures within a picosecond.
+Release 1.0's figures come from r13 (`make signoff` on a clean checkout of
+`2d101ed`), the release 1.1 candidate's from r15 (the same command on a
+clean checkout of `94359d2`). In r15 the final revision has no closing
+database, so its column gives the routed database before the repair round.
 
-| target | specification | base (r13) | final (r13) |
-|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns |
-| hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns |
-| transition, capacitance, fanout | within SDC and Liberty | none over | none over |
-| clock checks (pin slew, port skew) | pass | pass | pass |
-| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) |
-| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) |
-| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) |
-| size (plan: about 30,000 / 32,500 instances) | reported | 42,490 synthesised, 48,862 placed | 45,573 synthesised, 53,282 placed |
-| utilization in one outline | 52 % / 56 % | 55.6 % (880,572 um2 of cells), pending | 59.1 % (936,521 um2 of cells), pending |
-| SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns |
-| clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open |
-| static IR drop per rail | <= 3 % | 0.20 % | 0.19 % |
-| power over the workload, typical | reported | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) |
-| DRC, LVS | clean | clean | clean |
-| mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 |
-| line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) |
+| target | specification | base 1.0 (r13) | final 1.0 (r13) | base (r15) | final (r15, routed) |
+|---|---|---|---|---|---|
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns | +0.141 ns | +0.098 ns (flow on extraction) |
+| hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns | +0.028 ns | +0.007 ns (flow on extraction) |
+| transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | not judged |
+| clock checks (pin slew, port skew) | pass | pass | pass | pass | not judged |
+| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | same RTL and bench | same RTL and bench |
+| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | same | same |
+| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | same | same |
+| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,576 um2) | 55.0 % (871,262 um2) |
+| SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.657 ns, open | not measured |
+| clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open | 0.355 ns, open | not measured |
+| static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | 0.15 % | not judged |
+| power over the workload, typical | not above 1.0 | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | 60.4 mW (clock 22.7) | not judged |
+| DRC, LVS | clean | clean | clean | clean | not judged |
+| mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | same RTL and bench | same |
+| line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | same | same |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | see below | not run |
+| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | FAIL on `record` only (29 passed) | not run |
 
-The SRAM clock offset and the `clk` register spread come from the clock
-reports (`make clock-report-REV`, flow extraction), the rest from the
-sign-off runs and the own checks.
+Release 1.0's utilization is given here as release 1.1 counts it, with
+tie cells and antenna diodes; release 1.0's layout check left out the
+diodes and printed 55.6 % and 59.1 %. Mutants and coverage were run by CI
+on `94359d2` (5 of 5 passed); the RTL and the bench are those of 1.0.
 
 ## Status
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`, DR-1 to DR-21 and DR-30 to DR-34), integration
-  and verification notes. The plan's issue rules now state the barrier
-  hold and the dummy decision drawn a cycle ahead as the RTL builds them.
-- Full-size RTL of both revisions. All bench runs pass on both revisions;
-  the mutant survivors 17, 95 and 100 are argued equivalent at the ports
-  in `doc/verification.rst`.
-- Both layouts and release 1.0: flow, repair on the sign-off extraction,
-  last-violation round and DRC marker round, all scripted in `make
-  signoff`, which r13 ran as one command from a clean checkout of
-  `2d101ed` to `MAKE SIGNOFF PASSED` (228 minutes, 6 threads a revision):
-  `SIGNOFF PASS melrose_base: 28 passed` and `SIGNOFF PASS melrose_final:
-  28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`.
-  Own checks pass on both: scan shift through all 8 chains, the
-  four-state reset check, the layout check (utilization open, pending),
-  the stricter antenna deck, the clock report (no clock pin over 1.0 ns in
-  either mode at three corners) and the hand-off views' read-back
-  (`HAND-OFF CHECK PASSED`). The revision comparison passes (outline, 389
-  pins, 14 macros, 8 chains).
-- `signoff run --release` from the project checkout (lock compared) on
-  both closing databases of r13: `SIGNOFF PASS melrose_base: 30 passed`
-  and `SIGNOFF PASS melrose_final: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-- Hand-off views of both revisions with their manifests (`doc/release.rst`)
-  and the integration notes (`doc/integration.rst`, tables of r13).
-- The flow's stock final report prints a static IR drop of 11 to 20 %
-  (r13 base: 12.7 % on VDD, 18.7 % on VSS at 0.29 W), against the
-  sign-off's 0.20 %. Examined in r13 with `runs/r13_ir_activity_probe.tcl`:
-  OpenSTA's default activity, propagated through the logic, gives 47 to
-  52 transitions a cycle on the repeaters under the data SRAM `u_data3`,
-  whose channel then draws about 24 times the block's mean power density;
-  with one activity of 0.2 a cycle on every net, the same analysis reads
-  0.6 %. The stock figure comes from that activity, not from the grid.
-- CI: bench, mutants and coverage of both revisions, the base through
-  global placement with its floorplan checks, and the early sign-off of
-  both levels (`.ci/run`). It passed 5 of 5 on a fresh clone with an
-  empty HOME in 18.5 minutes on `0f3cc53` (the release record; later
-  commits change this README only), and in 21.1 minutes on `cfdd93e`.
+- Release 1.0: see `doc/release.rst` and `runs/r13_release_run.rst`.
+- Area accounting of release 1.0 by class and inserting step, with the
+  clock network's power by class (`scripts/area_accounting.py`,
+  `runs/r14_area_recovery.rst`). The tree builder's `sg13g2_buf_16`
+  buffers were 5.7 and 6.1 points of utilization and 26.4 and 29.7 mW.
+- The clock tree is built from `sg13g2_buf_8`, every clock gate drives
+  one `sg13g2_buf_4` leaf buffer, and the free-register root is trimmed
+  after the tree (plan, Clock tree cells; review rows DR-35 to DR-38). At
+  the tree stage this took 64,600 um2 off the base and 71,900 um2 off the
+  final revision (trial r14t).
+- Both revisions place at 0.55. At 0.60 the base's repair after global
+  route stopped on a router fault (GRT-0183, r14).
+- The layout check and the plan count utilization over every standard
+  cell but fill and decap, which agrees with the sign-off command's cell
+  area.
+- Hand-off GDS and SPEF carry the build commit's time, so that a rebuild
+  from one commit reproduces the manifest (`scripts/view_dates.py`).
+- `make compare-release` builds release 1.0 from `2d101ed` through
+  placement and scan stitching and compares its outline, pins, macros and
+  chain count with a build's closing databases (passes on r13's).
+- CI: `.ci/run` passed 5 of 5 on a fresh clone of `94359d2` with an empty
+  HOME in 33.7 minutes, on 2 threads beside the r15 run. Later commits
+  change the repair rounds' rerouting of SRAM clock nets, documents and run
+  records; CI does not reach the repair rounds.
 
 Open:
 
-- Utilization (pending): the base fills 55.6 % against 52 % +- 2 and the
-  final 59.1 % against 56 % +- 2 (r13). The skew pads, the 1.0 ns
-  transition limit and the repairs after global route add about 4 points
-  to the base; the final revision adds about 6 % of cell area, not 8 %, so
-  both ranges cannot hold in one outline.
-- The `clk` register spread misses the plan's budget of 0.30 ns: 0.643 ns
-  on the base and 0.866 ns on the final (slow, r13). The repair brings the
-  free and gated registers' means together, but the leaf nets of each
-  group still spread by about 0.4 ns after routing, and the clock-gate
-  copies with no tree below them stay the earliest.
-- Commits after `2d101ed` change documents, run records, the reasons' text
-  in `signoff/pending` and the IR probe script only; none changes the RTL,
-  the bench, the constraints, the flow or a limit.
+- Release 1.1 is not declared. The next step is one `make signoff` from a
+  clean checkout of the current commit, then `signoff run --release` on
+  both closing databases.
+- The final revision has no closing database on the 1.1 flow (r15 stopped
+  in its repair round; fix `b9537b9`, trial only).
+- The base's SRAM branch ends 0.657 ns ahead of the register mean at
+  slow on r15's closing database, under the plan's 0.7 to 0.9 ns. The
+  repair round had set it to 0.791 ns on the extraction before its own
+  rerouting. Sign-off's slack, which holds the SRAM read and hold paths,
+  passes.
+- The `clk` register spread is 0.355 ns on r15's base against the plan's
+  budget of 0.30 ns (0.643 ns in release 1.0).
+- The `record` check of `signoff run --release` compares with the figures
+  stored in `runs/signoff.csv`, which are release 1.0's until a release
+  run of 1.1 records its own.
+- The candidates that the accounting left untaken (transition margin,
+  shared tie cells, downsizing off the critical paths) are listed with
+  their figures in `runs/r14_area_recovery.rst`.
+- The `clk` register spread misses the plan's budget of 0.30 ns in
+  release 1.0 (0.643 and 0.866 ns).
+- The flow's stock final report prints a static IR drop of 11 to 20 %
+  against the sign-off's 0.20 %, from OpenSTA's propagated default
+  activity (`runs/r13_ir_activity_probe.tcl`, examined in r13).
 
 ## Tools
 
@@ -142,6 +144,18 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   PASSED` or `MAKE SIGNOFF FAILED`, and takes about four hours (228 minutes in r13)
   on 6 threads a revision. `make integration-tables RUN=NAME` then writes
   the generated tables of `doc/integration.rst`.
+- `make compare-release` (`RELEASE_REF`, default `2d101ed`) builds that
+  release through placement and scan stitching under the build folder and
+  compares its outline, pins, macros and scan chain count with this
+  build's closing databases.
+- `python3 scripts/area_accounting.py --results
+  build/REV/results/ihp-sg13g2/REV --power
+  build/signoff/REV/power/instances.tsv` counts a build's cell area and
+  power by class and by the step that inserted each cell.
+- Release 1.0 rebuilds from its commit in a work tree of its own:
+  `git worktree add ../melrose-1.0 2d101ed`, then `make signoff` there.
+  Its GDS and SPEF views carry the time they were written, so those two
+  checksums differ from its manifest on a rebuild.
 - Bench programs: `python3 model/gen_cases.py` regenerates `tests/cases/`.
 
 ## Layout of the repository
