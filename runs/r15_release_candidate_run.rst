@@ -169,3 +169,33 @@ compare-release`` runs it)::
 
 The final revision's routed database compares the same way with release
 1.0's final (outline, 389 pins, 14 macros, 8 chains).
+
+Views of the base
+-----------------
+
+``make handoff-melrose_base`` in the run wrote the base's views from its
+closing database, with the GDS dates and the SPEF ``*DATE`` set to the
+commit's time (15:05:18). A second build of the same views from another
+clean checkout of ``94359d2`` on the same database (``make
+handoff-melrose_base HANDOFF_DIR=...``, 2 threads) gave a manifest equal to
+the first in every file line, GDS and SPEF included::
+
+  # melrose_base from /var/cache/melrose/run_r15/build/melrose_base/results/ihp-sg13g2/melrose_base/eco_drc/6_final.odb, commit 94359d2
+  # file size sha256
+  melrose.gds 65166208 8bde474fb09d81987e120e72ecff00f7c057b0d114301030a961d5233920a4e6
+  melrose.lef 125181 e30928641e418f5657296bc4dba3fecb01241c3f5c2a02055bdda6778a8e53c7
+  melrose.v 5833968 1a1252a46ace23a43c7b0cf1225721c6f65fc8da942eb531b2ccfff8ee80754d
+  melrose_lvs.v 7259386 47a20ba60366c9caf9a78ec646d67d6964e270590363af21e745f23014d78042
+  melrose_slow.lib 262935 78b98801beb8a069478c32de4dd51cb9682e1a774a60a36ccfbd9a362d18e1da
+  melrose_slow.spef 55333107 f0232c774469f3692f0101b33023a0df40c15f9db645cf51271072789b4aa0b8
+  melrose_func_slow.sdc 172624 9449febe5d1444e77b36fb12a04384e9e63d89c251110a2d9034cc748e07901c
+  melrose_shift_slow.sdc 173293 2f19117f9de63cddfabdf7bb23982ccbf6f3faa8fb9f820799c1d7d3c3da754b
+  melrose_typ.lib 262949 b79423c766b78e3615bd7b717fef98814dbeb475bb9a71e1460ddf1d939d2a5c
+  melrose_typ.spef 55333104 2ef95389e9f6205c6cdca2bc1cc6993c2af7226566ab062fe3c6fdc991f8c718
+  melrose_func_typ.sdc 165858 9782084ab621771e07411b9f25c59e072660ce0d236c60fe6c0854fdc2f47af3
+  melrose_shift_typ.sdc 166499 34a269344ea27a3abc0e97eb57e5bc118103acc31faeb4a9b705e1e2ed582d92
+  melrose_fast.lib 262968 2f59adf7d1148ff0b7faeb216db02d841e9c3a501b52e1079e45064a47d4ca46
+  melrose_fast.spef 55333107 79293c555df36f07ce6cfa38883e759fd36cbcdcfe7028a0cf750bc0bbb346c6
+  melrose_func_fast.sdc 161926 c8ce8499041ffde5e22d6cfce8ba9ff333a4abcc0a234fec4a42c65207d0876c
+  melrose_shift_fast.sdc 162543 7a40ba8afa108288b500f5699ca4d03a9e3b7e78ba21d7fcd92827ada5f88eaa
+

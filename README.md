@@ -15,11 +15,13 @@ stayed open (55.6 % and 59.1 % as release 1.0 counted it).
 
 Release 1.1, which takes cell area out of both revisions in the frozen
 outline, is not declared yet. Its flow (commit `94359d2`) sizes the clock
-tree to its loads and places both revisions at a density of 0.55. The
-candidate run r15 from a clean checkout of that commit brought the base
-revision through every check of `signoff run --release` but `record` (29 passed), whose stored figures are release 1.0's: the base now has 811,580 um2 of cells against 889,920 and draws 60.4 mW against 78.5, with utilization in its band on both revisions
-after routing. The final revision's repair round stopped on a router fault
-(DRT-1231 at an SRAM clock pin), which commit `b9537b9` fixes in a trial on
+tree to its loads and places both revisions at a density of 0.55. In the
+candidate run r15 from a clean checkout of that commit, both revisions
+routed within their utilization bands. The base passed every check of
+`signoff run --release` but `record`, whose stored figures are release
+1.0's: it now has 811,580 um2 of cells against 889,920 and draws 60.4 mW
+against 78.5. The final revision's repair round stopped on a router fault
+(DRT-1231 at an SRAM clock pin). Commit `b9537b9` fixes it in a trial on
 the same database, but no `make signoff` has run with that fix.
 
 | base, r15 (release 1.1 candidate) | final, r13 (release 1.0) |
@@ -39,24 +41,25 @@ database, so its column gives the routed database before the repair round.
 | hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns | +0.028 ns | +0.007 ns (flow on extraction) |
 | transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | not judged |
 | clock checks (pin slew, port skew) | pass | pass | pass | pass | not judged |
-| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | same RTL and bench | same RTL and bench |
-| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | same | same |
-| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | same | same |
+| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) | same RTL and bench |
+| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) | same RTL and bench |
+| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) | same RTL and bench |
 | utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,576 um2) | 55.0 % (871,262 um2) |
 | SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.657 ns, open | not measured |
 | clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open | 0.355 ns, open | not measured |
 | static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | 0.15 % | not judged |
 | power over the workload, typical | not above 1.0 | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | 60.4 mW (clock 22.7) | not judged |
 | DRC, LVS | clean | clean | clean | clean | not judged |
-| mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | same RTL and bench | same |
-| line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | same | same |
+| mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | same RTL and bench |
+| line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | same RTL and bench |
 | sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | see below | not run |
 | release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | FAIL on `record` only (29 passed) | not run |
 
 Release 1.0's utilization is given here as release 1.1 counts it, with
-tie cells and antenna diodes; release 1.0's layout check left out the
-diodes and printed 55.6 % and 59.1 %. Mutants and coverage were run by CI
-on `94359d2` (5 of 5 passed); the RTL and the bench are those of 1.0.
+tie cells and antenna diodes. Release 1.0's layout check left out the
+diodes and printed 55.6 % and 59.1 %. The base's r15 figures come from the
+`--release` run on its closing database and from r15's clock report and
+own checks. The RTL and the bench are those of 1.0.
 
 ## Status
 
@@ -78,7 +81,9 @@ Closed:
   cell but fill and decap, which agrees with the sign-off command's cell
   area.
 - Hand-off GDS and SPEF carry the build commit's time, so that a rebuild
-  from one commit reproduces the manifest (`scripts/view_dates.py`).
+  from one commit reproduces the manifest (`scripts/view_dates.py`). A
+  second build of the base's views of r15 from `94359d2` matched every
+  line of the first manifest.
 - `make compare-release` builds release 1.0 from `2d101ed` through
   placement and scan stitching and compares its outline, pins, macros and
   chain count with a build's closing databases (passes on r13's).
