@@ -79,11 +79,18 @@ compared, on that database took 12 minutes::
   figures: ... cell_area_um2=8.1158e+05 ... power_mw=60.389 period_ns=8.194 setup_slack_ns=0.14086 hold_slack_ns=0.027589 ...
   SIGNOFF FAIL melrose_base (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
+The sign-off run of ``make signoff`` on the same database, with
+``--record``, ended at 19:07::
+
+  PASS  drc          3 of 3 items passed, 3212 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS melrose_base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Every check of the layout passes. ``record`` compares the figures with
 ``runs/signoff.csv``, which holds release 1.0's, and the two that fail are
 the ones that this release sets out to move: cell area 8.8 % down and
-power 23 % down. The sign-off run of ``make signoff``, with ``--record``,
-writes r15's figures there.
+power 23 % down. The sign-off run of ``make signoff`` wrote r15's figures there, and
+``runs/signoff.csv`` now holds them for the base.
 
 The own checks of the base passed in the run: four-state reset, layout
 (utilization 51.2 % against 52 % +- 2, with no pending row), scan shift

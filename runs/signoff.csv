@@ -5,19 +5,19 @@ melrose_base,bench_ipc_permille,1000
 melrose_base,bench_load_use_cycles,3
 melrose_base,bench_mix_end_ns,468377
 melrose_base,bench_mix_start_ns,81522
-melrose_base,cell_area_um2,889918
+melrose_base,cell_area_um2,811576
 melrose_base,core_area_um2,2.63932e+06
 melrose_base,die_area_um2,2.704e+06
 melrose_base,excepted_endpoints,606
 melrose_base,exceptions,17
-melrose_base,hold_slack_ns,0.030319
+melrose_base,hold_slack_ns,0.027589
 melrose_base,max_delays_ns,39.444
 melrose_base,period_ns,8.194
-melrose_base,power_mw,78.5428
-melrose_base,setup_slack_ns,0.079744
+melrose_base,power_mw,60.389
+melrose_base,setup_slack_ns,0.140859
 melrose_base,synth_cells,42490
-melrose_base,timed_endpoints,34050
-melrose_base,wire_length_um,3.65002e+06
+melrose_base,timed_endpoints,34092
+melrose_base,wire_length_um,3.63299e+06
 melrose_final,bench_branch_cycles,5
 melrose_final,bench_cycles,49041
 melrose_final,bench_ipc_permille,1000

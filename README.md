@@ -17,10 +17,12 @@ Release 1.1, which takes cell area out of both revisions in the frozen
 outline, is not declared yet. Its flow (commit `94359d2`) sizes the clock
 tree to its loads and places both revisions at a density of 0.55. In the
 candidate run r15 from a clean checkout of that commit, both revisions
-routed within their utilization bands. The base passed every check of
-`signoff run --release` but `record`, whose stored figures are release
-1.0's: it now has 811,580 um2 of cells against 889,920 and draws 60.4 mW
-against 78.5. The final revision's repair round stopped on a router fault
+routed within their utilization bands. The base reached `SIGNOFF PASS`
+(28 passed) in that run, and `signoff run --release` on its closing
+database passed every check but `record`, whose stored figures were
+release 1.0's: it now has 811,580 um2 of cells against 889,920 and draws
+60.4 mW against 78.5. `runs/signoff.csv` now holds r15's figures for the
+base. The final revision's repair round stopped on a router fault
 (DRT-1231 at an SRAM clock pin). Commit `b9537b9` fixes it in a trial on
 the same database, but no `make signoff` has run with that fix.
 
@@ -52,7 +54,7 @@ database, so its column gives the routed database before the repair round.
 | DRC, LVS | clean | clean | clean | clean | not judged |
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | same RTL and bench |
 | line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | same RTL and bench |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | see below | not run |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | not run |
 | release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | FAIL on `record` only (29 passed) | not run |
 
 Release 1.0's utilization is given here as release 1.1 counts it, with
