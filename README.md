@@ -86,6 +86,9 @@ Closed:
   from one commit reproduces the manifest (`scripts/view_dates.py`). A
   second build of the base's views of r15 from `94359d2` matched every
   line of the first manifest.
+- Base revision on the 1.1 flow: `SIGNOFF PASS melrose_base: 28 passed`
+  in r15 (`make signoff` from a clean checkout of `94359d2`), own checks
+  passed, utilization 51.2 %, power 60.4 mW.
 - `make compare-release` builds release 1.0 from `2d101ed` through
   placement and scan stitching and compares its outline, pins, macros and
   chain count with a build's closing databases (passes on r13's).
@@ -108,9 +111,9 @@ Open:
   passes.
 - The `clk` register spread is 0.355 ns on r15's base against the plan's
   budget of 0.30 ns (0.643 ns in release 1.0).
-- The `record` check of `signoff run --release` compares with the figures
-  stored in `runs/signoff.csv`, which are release 1.0's until a release
-  run of 1.1 records its own.
+- `runs/signoff.csv`, which the `record` check of `signoff run --release`
+  compares with, holds r15's figures for the base and release 1.0's for
+  the final revision.
 - The candidates that the accounting left untaken (transition margin,
   shared tie cells, downsizing off the critical paths) are listed with
   their figures in `runs/r14_area_recovery.rst`.
