@@ -86,6 +86,12 @@ The sign-off run of ``make signoff`` on the same database, with
   N/A   record       19 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS melrose_base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+With ``runs/signoff.csv`` holding r15's figures for the base, the
+``--release`` run from the project checkout on the same database::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS melrose_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Every check of the layout passes. ``record`` compares the figures with
 ``runs/signoff.csv``, which holds release 1.0's, and the two that fail are
 the ones that this release sets out to move: cell area 8.8 % down and

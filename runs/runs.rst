@@ -530,7 +530,7 @@ that the run did not reach.
    * - r15
      - base
      - 94359d2
-     - ``make signoff`` from a clean checkout: flow, repair, last-violation round, DRC marker round (clean), sign-off: SIGNOFF PASS (28 passed); ``--release`` on the closing database: 29 passed, FAIL ``record`` (cell area and power against 1.0's stored figures)
+     - ``make signoff`` from a clean checkout: flow, repair, last-violation round, DRC marker round (clean), sign-off: SIGNOFF PASS (28 passed); ``--release`` on the closing database: 29 passed, FAIL ``record`` against 1.0's stored figures, then with r15's recorded figures SIGNOFF PASS (30 passed)
      - +0.141
      - 0
      - +0.028

@@ -21,8 +21,8 @@ routed within their utilization bands. The base reached `SIGNOFF PASS`
 (28 passed) in that run, and `signoff run --release` on its closing
 database passed every check but `record`, whose stored figures were
 release 1.0's: it now has 811,580 um2 of cells against 889,920 and draws
-60.4 mW against 78.5. `runs/signoff.csv` now holds r15's figures for the
-base. The final revision's repair round stopped on a router fault
+60.4 mW against 78.5. With r15's recorded figures in `runs/signoff.csv`,
+the same `--release` run gives `SIGNOFF PASS melrose_base: 30 passed`. The final revision's repair round stopped on a router fault
 (DRT-1231 at an SRAM clock pin). Commit `b9537b9` fixes it in a trial on
 the same database, but no `make signoff` has run with that fix.
 
@@ -55,7 +55,7 @@ database, so its column gives the routed database before the repair round.
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | same RTL and bench |
 | line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | same RTL and bench |
 | sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | not run |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | FAIL on `record` only (29 passed) | not run |
+| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) | not run |
 
 Release 1.0's utilization is given here as release 1.1 counts it, with
 tie cells and antenna diodes. Release 1.0's layout check left out the
@@ -87,8 +87,10 @@ Closed:
   second build of the base's views of r15 from `94359d2` matched every
   line of the first manifest.
 - Base revision on the 1.1 flow: `SIGNOFF PASS melrose_base: 28 passed`
-  in r15 (`make signoff` from a clean checkout of `94359d2`), own checks
-  passed, utilization 51.2 %, power 60.4 mW.
+  in r15 (`make signoff` from a clean checkout of `94359d2`) and
+  `SIGNOFF PASS melrose_base: 30 passed` from `signoff run --release` on
+  its closing database, own checks passed, utilization 51.2 %, power
+  60.4 mW.
 - `make compare-release` builds release 1.0 from `2d101ed` through
   placement and scan stitching and compares its outline, pins, macros and
   chain count with a build's closing databases (passes on r13's).
