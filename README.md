@@ -164,6 +164,8 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   build/REV/results/ihp-sg13g2/REV --power
   build/signoff/REV/power/instances.tsv` counts a build's cell area and
   power by class and by the step that inserted each cell.
+  `python3 scripts/area_compare.py --labels A B A.txt B.txt` sets two of
+  its outputs side by side, as in the tables of `doc/release.rst`.
 - Release 1.0 rebuilds from its commit in a work tree of its own:
   `git worktree add ../melrose-1.0 2d101ed`, then `make signoff` there.
   Its GDS and SPEF views carry the time they were written, so those two
