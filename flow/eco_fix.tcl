@@ -95,9 +95,40 @@ puts "Input ports given a driver: $port_drivers"
 # The flow's delay calculation reads a lower far-end slew than sign-off's
 # on such wires: on the base of r09 it found 6 of the 11 loads that sign-off
 # held over the limit. Loads are therefore taken from 80 % of the limit.
+#
+# A repeater halfway along the wire cannot help where the driver itself is
+# too weak for the wire. On the final revision of r16 a sg13g2_buf_1
+# (fanout33136) drove about 360 um of wire to a buffer and a diode; this
+# step moved its four loads behind repeaters, and the driver, with the
+# wire and the repeaters' inputs, read 1.047 ns at sign-off against 1.0.
+# So first every sg13g2_buf or sg13g2_inv below size 4 that drives such a
+# load, or whose own output is over 80 % of the limit, takes size 4 in
+# place, and the far-end loads are found again after that.
 set moved 0
+set sized 0
 set dbu [$block getDbUnitsPerMicron]
 set_max_transition [expr {0.8 * $::max_transition}] [current_design]
+set weak_drivers [dict create]
+foreach pin [concat [violating_pins input] [violating_pins output]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    set driver $iterm
+  } else {
+    set driver [[$iterm getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} {
+    dict set weak_drivers [$inst getName] sg13g2_${kind}_4
+  }
+}
+foreach name [lsort [dict keys $weak_drivers]] {
+  set inst [$block findInst $name]
+  puts "Driver $name sized from [[$inst getMaster] getName] to [dict get $weak_drivers $name]"
+  replace_cell [get_cells $name] [dict get $weak_drivers $name]
+  incr sized
+}
+puts "Weak drivers of far-end loads sized up: $sized"
 set far_loads [violating_pins input]
 set_max_transition $::max_transition [current_design]
 foreach pin $far_loads {
