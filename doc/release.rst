@@ -22,62 +22,188 @@ those of release 1.0. The changes are in the flow:
   plan's formula does, and the sign-off command's cell area agrees with it.
 - The GDS and SPEF views carry the build commit's time in place of the
   time they were written (``scripts/view_dates.py``).
+- Where a repair round routes one SRAM clock net again, it routes all 14
+  again (``b9537b9``): the router otherwise found no access point on a
+  macro clock pin (DRT-1231, r15).
+- The last-violation round sizes up a weak buffer or inverter that drives
+  a far-end load over 80 % of the slew limit, before it places repeaters
+  (``2bb8fd3``, r16 and trial t16).
 
 Release 1.1 is not declared yet. No ``make signoff`` has brought both
-revisions to ``SIGNOFF PASS`` on the 1.1 flow. Run r15
-(``runs/r15_release_candidate_run.rst``), from a clean checkout of
-``94359d2``, brought the base revision to ``SIGNOFF PASS`` (28 passed) and, with r15's figures recorded, to ``SIGNOFF PASS melrose_base: 30 passed`` from ``signoff run --release``: setup +0.141 ns, hold +0.028 ns, 51.2 % utilization and 60.4 mW against 78.5 mW. The final revision was routed with no violation
-at 55.0 % and stopped in its repair round on a router fault, fixed in
-``b9537b9`` in a trial on the same database. The views and their manifests
-are written here from the release run once it has been made.
+revisions to ``SIGNOFF PASS`` on the 1.1 flow. Run r16
+(``runs/r16_release_run.rst``), ``make signoff NUM_CORES=6
+SIGNOFF_ARGS=--record`` from a clean checkout of ``a9f7eaa``, ended with
+``MAKE SIGNOFF FAILED`` after 184 minutes. ``signoff run --release`` on its
+closing databases, from the project checkout so that the lock is
+compared::
+
+  SIGNOFF PASS melrose_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF FAIL melrose_final (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+The final revision has six pins of one net over the 1.0 ns slew limit at
+slow (worst 1.055 ns): an ``sg13g2_buf_1`` too weak for its wire, on which
+the last-violation round had placed repeaters. Commit ``2bb8fd3`` sizes
+such drivers up before repeaters are placed; on copies of r16's repaired
+databases (trial t16) sign-off's ``electrical`` and ``slack`` pass on both
+revisions. Release 1.1 needs one ``make signoff`` with that commit.
+
+Both revisions are within their utilization bands in r16: the base at
+51.2 % (811,576 um2) and the final at 55.1 % (872,093 um2), against 52 %
+and 56 % +- 2. Power over the workload at typical is 60.4 mW on the base
+and 64.9 mW on the final, against 78.5 and 85.5 mW in release 1.0.
 
 Area by class
 ~~~~~~~~~~~~~
 
-Base revision, release 1.0 (r13) against r15, from
-``scripts/area_accounting.py`` with the sign-off command's per-instance
-power over the workload at typical. The final revision has no closing
-database on the 1.1 flow yet.
+Release 1.0 (r13) against r16, from ``scripts/area_accounting.py`` with
+the sign-off command's per-instance power over the workload at typical,
+set side by side by ``scripts/area_compare.py``. The base's closing
+database of r16 has the same cells as r15's.
+
+Base revision:
 
 ================================================  =========  =======  ======  =========  =======  ======
-class                                             cells 1.0  um2 1.0  mW 1.0  cells r15  um2 r15  mW r15
+class                                             cells 1.0  um2 1.0  mW 1.0  cells r16  um2 r16  mW r16
 ================================================  =========  =======  ======  =========  =======  ======
-scan flops and other sequential cells             5,216      331,522  20.72   5,216      331,585  20.64 
-synthesized logic                                 24,192     280,142  3.36    24,192     279,996  3.26  
-port buffers and timing-driven placement          9,078      92,823   3.47    9,289      95,018   3.55  
-clock tree, builder buffers                       1,987      90,130   26.38   937        22,101   15.52 
-clock tree, skew pads                             981        14,239   6.27    897        13,020   2.29  
-slew, capacitance and fanout repair at placement  1,185      10,589   0.04    1,134      9,747    0.02  
-tie cells                                         1,347      9,776    0.00    1,347      9,776    0.00  
-clock gate copies                                 274        8,451    1.27    295        9,099    1.07  
-antenna diodes, SRAM nets                         1,480      8,056    0.00    1,485      8,083    0.00  
-clock tree, builder delay buffers                 170        7,711    3.87    0          0        -     
-repair after global route (design and setup)      425        6,566    0.09    289        5,278    0.12  
-hold repair after the tree                        379        6,180    0.07    99         1,617    0.06  
-clock gates                                       163        5,028    0.34    163        5,028    0.33  
-synthesized logic, buffers                        903        5,011    0.14    903        4,975    0.14  
-clock tree, builder dummy loads                   334        3,896    0.90    267        3,509    0.91  
-hold repair after global route                    198        3,233    0.08    0          0        -     
-clock tree, SRAM branch                           83         2,134    1.34    81         2,105    1.28  
-repair after the tree (design and setup)          148        1,856    0.16    180        1,880    0.16  
-antenna diodes, router                            237        1,290    0.00    192        1,045    0.00  
-post-route repair                                 43         617      0.10    32         463      0.09  
-last-violation round                              28         408      0.00    10         154      0.00  
-clock tree, sink and fanout buffers               11         259      0.11    19         448      0.19  
-standard cells, fill and decap aside              48,862     889,918  68.73   47,485     811,576  50.58 
-of which above the smallest size of the function  8,423      130,096  -       7,686      65,346   -     
-clock tree, gated leaf buffers                    0          0        -       458        6,648    0.95  
+scan flops and other sequential cells             5,216      331,522  20.72   5,216      331,585  20.64
+synthesized logic                                 24,192     280,142  3.36    24,192     279,996  3.26
+port buffers and timing-driven placement          9,078      92,823   3.47    9,289      95,018   3.55
+clock tree, builder buffers                       1,987      90,130   26.38   937        22,101   15.52
+clock tree, skew pads                             981        14,239   6.27    897        13,020   2.29
+slew, capacitance and fanout repair at placement  1,185      10,589   0.04    1,134      9,747    0.02
+tie cells                                         1,347      9,776    0.00    1,347      9,776    0.00
+clock gate copies                                 274        8,451    1.27    295        9,099    1.07
+antenna diodes, SRAM nets                         1,480      8,056    0.00    1,485      8,083    0.00
+clock tree, builder delay buffers                 170        7,711    3.87    0          0        -
+repair after global route (design and setup)      425        6,566    0.09    289        5,278    0.12
+hold repair after the tree                        379        6,180    0.07    99         1,617    0.06
+clock gates                                       163        5,028    0.34    163        5,028    0.33
+synthesized logic, buffers                        903        5,011    0.14    903        4,975    0.14
+clock tree, builder dummy loads                   334        3,896    0.90    267        3,509    0.91
+hold repair after global route                    198        3,233    0.08    0          0        -
+clock tree, SRAM branch                           83         2,134    1.34    81         2,105    1.28
+repair after the tree (design and setup)          148        1,856    0.16    180        1,880    0.16
+antenna diodes, router                            237        1,290    0.00    192        1,045    0.00
+post-route repair                                 43         617      0.10    32         463      0.09
+last-violation round                              28         408      0.00    10         154      0.00
+clock tree, sink and fanout buffers               11         259      0.11    19         448      0.19
+standard cells, fill and decap aside              48,862     889,918  68.73   47,485     811,576  50.58
+of which above the smallest size of the function  8,423      130,096  -       7,686      65,346   -
+clock tree, gated leaf buffers                    0          0        -       458        6,648    0.95
+================================================  =========  =======  ======  =========  =======  ======
+
+Final revision (r16's closing database, which fails ``electrical``):
+
+================================================  =========  =======  ======  =========  =======  ======
+class                                             cells 1.0  um2 1.0  mW 1.0  cells r16  um2 r16  mW r16
+================================================  =========  =======  ======  =========  =======  ======
+scan flops and other sequential cells             5,271      335,161  20.95   5,271      335,143  20.88
+synthesized logic                                 26,299     302,892  3.45    26,299     302,856  3.41
+port buffers and timing-driven placement          10,673     108,960  4.36    10,675     108,842  4.32
+clock tree, builder buffers                       2,139      97,025   29.71   915        21,582   15.15
+clock tree, skew pads                             1,376      19,973   7.61    2,028      29,437   6.10
+tie cells                                         1,347      9,776    0.00    1,347      9,776    0.00
+slew, capacitance and fanout repair at placement  1,138      9,660    0.02    1,138      9,658    0.02
+clock gate copies                                 273        8,421    1.26    273        8,421    1.03
+antenna diodes, SRAM nets                         1,496      8,143    0.00    1,496      8,143    0.00
+clock tree, builder delay buffers                 167        7,575    4.04    0          0        -
+clock tree, builder dummy loads                   411        6,073    1.66    261        3,402    0.86
+hold repair after the tree                        365        5,960    0.11    289        4,719    0.07
+synthesized logic, buffers                        1,032      5,715    0.15    1,032      5,715    0.14
+repair after global route (design and setup)      307        5,213    0.09    314        5,334    0.06
+clock gates                                       163        5,028    0.34    163        5,028    0.33
+hold repair after global route                    170        2,776    0.03    59         963      0.01
+clock tree, SRAM branch                           109        2,511    1.47    86         2,146    1.33
+repair after the tree (design and setup)          198        2,366    0.22    192        2,188    0.24
+antenna diodes, router                            263        1,432    0.00    235        1,279    0.00
+post-route repair                                 51         749      0.10    40         553      0.07
+clock tree, sink and fanout buffers               13         394      0.14    13         307      0.12
+last-violation round                              21         292      0.00    18         270      0.01
+standard cells, fill and decap aside              53,282     946,095  75.71   52,580     872,093  55.09
+of which above the smallest size of the function  9,884      144,423  -       9,497      76,952   -
+clock tree, gated leaf buffers                    0          0        -       436        6,329    0.96
 ================================================  =========  =======  ======  =========  =======  ======
 
 
 Floorplan against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base's closing database of r15 and the final's routed database of r15
-against release 1.0's, built from ``2d101ed`` through placement and scan
-stitching: outline, core, 389 pins, 14 macros with master, position and
-orientation, and 8 scan chains are the same on both revisions
-(``runs/r15_release_candidate_run.rst``).
+r16's closing databases of both revisions against release 1.0's, built
+from ``2d101ed`` through placement and scan stitching
+(``scripts/compare_revisions.py --labels 2d101ed r16``): outline, core,
+389 pins, 14 macros with master, position and orientation, and 8 scan
+chains are the same on both revisions.
+
+Views of r16
+~~~~~~~~~~~~
+
+The views that ``make handoff`` wrote from r16's closing databases, and
+that ``make check-handoff`` read back (``HAND-OFF CHECK PASSED`` on both).
+They are not release 1.1's views, since the final revision fails
+sign-off. A second build from another clean checkout of ``a9f7eaa`` gave
+the same manifests line for line, GDS and SPEF included, since those two
+carry the commit's time (``scripts/view_dates.py``).
+
+Base revision (manifest line: ``melrose_base from
+build/melrose_base/results/ihp-sg13g2/melrose_base/eco_drc/6_final.odb,
+commit a9f7eaa``):
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             65165874  352cc2e655fa323087064788b12356495820496cc4c9320e4cb3e9bab4847885
+melrose.lef             125181    e30928641e418f5657296bc4dba3fecb01241c3f5c2a02055bdda6778a8e53c7
+melrose.v               5833968   1a1252a46ace23a43c7b0cf1225721c6f65fc8da942eb531b2ccfff8ee80754d
+melrose_lvs.v           7259386   47a20ba60366c9caf9a78ec646d67d6964e270590363af21e745f23014d78042
+melrose_slow.lib        262935    4588c1c9d825c97de0710cafea1a67a2f3a5f2494fc94fe09f67ae061d063ac1
+melrose_slow.spef       55333089  0e9a18083d0555d97cbea982fb53694c348c4b098da8a164b7bbc85b39fd0af2
+melrose_func_slow.sdc   172624    9449febe5d1444e77b36fb12a04384e9e63d89c251110a2d9034cc748e07901c
+melrose_shift_slow.sdc  173293    2f19117f9de63cddfabdf7bb23982ccbf6f3faa8fb9f820799c1d7d3c3da754b
+melrose_typ.lib         262949    c666c64ab8c56339f33036405a64f6da9028e5185444348987fff1454b31dd5b
+melrose_typ.spef        55333086  252a73cdaa900b8f2e8217c0e1bbb002f71241a2aa384904e28931290adf52f6
+melrose_func_typ.sdc    165858    9782084ab621771e07411b9f25c59e072660ce0d236c60fe6c0854fdc2f47af3
+melrose_shift_typ.sdc   166499    34a269344ea27a3abc0e97eb57e5bc118103acc31faeb4a9b705e1e2ed582d92
+melrose_fast.lib        262968    2f59adf7d1148ff0b7faeb216db02d841e9c3a501b52e1079e45064a47d4ca46
+melrose_fast.spef       55333089  99874db06c797ed00088be72d9e37a62932e678196f71d3ed9360660ee298454
+melrose_func_fast.sdc   161926    c8ce8499041ffde5e22d6cfce8ba9ff333a4abcc0a234fec4a42c65207d0876c
+melrose_shift_fast.sdc  162543    7a40ba8afa108288b500f5699ca4d03a9e3b7e78ba21d7fcd92827ada5f88eaa
+======================  ========  ================================================================
+
+Final revision (manifest line: ``melrose_final from
+build/melrose_final/results/ihp-sg13g2/melrose_final/eco_drc/6_final.odb,
+commit a9f7eaa``):
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             69448026  2db287471743ad4d764a2bdb142ed2f79996975a48811f0c5d53352388190456
+melrose.lef             123181    76b354e462a7e9b9a774e3bfcb1ebb50b6fb86d99ca7491f0be8fe5c4fad9752
+melrose.v               6333417   a04026c535c85bf820a483217e2977060a317fed91750a7b8343d2709d5c7e0e
+melrose_lvs.v           7911685   12e91721b8948175bd18a4801029b8a576e0139e59e0ed07fcd59406763301a0
+melrose_slow.lib        262949    17a77a1139435652646ce304736c1e5977650b83d8634004c91bb2f80ee4791e
+melrose_slow.spef       60212764  f5c6b31e06e5db7179c3a10cf1e409dda30976419a4116688387b9ad0d782662
+melrose_func_slow.sdc   162424    dde7769ed1af5e8194779eb79281183d4dcbedba7fb8efe9f093d4f84cc360f8
+melrose_shift_slow.sdc  163059    a2d86517cdea3e68efedb0cba75351cd967f2f1b3bffdf6df7ba0e3b229af598
+melrose_typ.lib         262956    ab86102f6dcdd3319e40e716c75c4087d52c186a45ceccbe818a59833e0178e3
+melrose_typ.spef        60212761  1f89b3df44b2d360b87db8186c3a3185111cf0bd7b88ef22c4e69fc02743f267
+melrose_func_typ.sdc    164990    e56969a0bc99099aeb495810427229e050ab3569f8f83ef24ce1eaddafa47216
+melrose_shift_typ.sdc   165639    8ebd25d0929aa34401c07328be2df9612ae1f7c6b6175f52b790b907e05bf55b
+melrose_fast.lib        262970    d1b701265e31758f84b903c0dfae766380dbfceadb914830b8da7cf91c15d947
+melrose_fast.spef       60212764  54cf25948781976a7e2dddf9704fcfc3b43693170d8dd2b699dfef6ac1e2a313
+melrose_func_fast.sdc   160458    da52cad719e8aad98cfc5314d65ea3591dd4fae3a9e1f3194aa375ed0afcfb84
+melrose_shift_fast.sdc  161081    3fdc9c2ed7d2e10b7ebbc6f22a21d315421fb8aca0943ba6be61af729af45a89
+======================  ========  ================================================================
+
+Not run for 1.1
+~~~~~~~~~~~~~~~
+
+- ``make signoff`` with ``2bb8fd3``; the fix has run on r16's repaired
+  databases only (trial t16).
+- ``make compare-release`` on r16's build; the comparison above read the
+  release 1.0 placement that ``make compare-release`` built in r13's
+  build folder.
+- ``make integration-tables`` on r16; ``doc/integration.rst`` gives
+  release 1.0's figures.
 
 Rebuilding release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~

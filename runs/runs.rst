@@ -551,3 +551,51 @@ that the run did not reach.
      - -
      - 871,262 um2, 55.0 % (routed, before repair)
      - ``r15_release_candidate_run.rst``
+   * - r16
+     - base
+     - a9f7eaa
+     - ``make signoff`` from a clean checkout: routed database the same files as r15's; repair, last-violation round, DRC marker round (clean), sign-off: SIGNOFF PASS (28 passed); ``--release`` on the closing database: SIGNOFF PASS (30 passed)
+     - +0.141
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 47,485
+     - 811,576 um2, 51.2 %
+     - ``r16_release_run.rst``
+   * - r16
+     - final
+     - a9f7eaa
+     - same command: repair round routed to 0 violations, last-violation round, DRC marker round (clean), sign-off: SIGNOFF FAIL on ``electrical`` (6 pins at up to 1.055 ns behind a ``sg13g2_buf_1``); ``--release``: 29 passed, FAIL ``electrical``
+     - +0.008
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 52,580
+     - 872,093 um2, 55.1 %
+     - ``r16_release_run.rst``
+   * - t16
+     - base
+     - 2bb8fd3 (trial)
+     - last-violation round with weak drivers sized up (1) on a copy of r16's repaired database; sign-off ``electrical``, ``slack`` pass
+     - +0.141
+     - 0
+     - +0.028
+     - -
+     - -
+     - -
+     - -
+     - ``r16_release_run.rst``
+   * - t16
+     - final
+     - 2bb8fd3 (trial)
+     - same round (4 drivers sized up, 2 far-end loads moved instead of 17); sign-off ``electrical``, ``slack`` pass
+     - +0.090
+     - 0
+     - +0.031
+     - -
+     - -
+     - -
+     - -
+     - ``r16_release_run.rst``

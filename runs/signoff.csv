@@ -13,7 +13,7 @@ melrose_base,exceptions,17
 melrose_base,hold_slack_ns,0.027589
 melrose_base,max_delays_ns,39.444
 melrose_base,period_ns,8.194
-melrose_base,power_mw,60.389
+melrose_base,power_mw,60.3891
 melrose_base,setup_slack_ns,0.140859
 melrose_base,synth_cells,42490
 melrose_base,timed_endpoints,34092
@@ -24,16 +24,16 @@ melrose_final,bench_ipc_permille,1000
 melrose_final,bench_load_use_cycles,3
 melrose_final,bench_mix_end_ns,468377
 melrose_final,bench_mix_start_ns,81522
-melrose_final,cell_area_um2,946095
+melrose_final,cell_area_um2,872093
 melrose_final,core_area_um2,2.63932e+06
 melrose_final,die_area_um2,2.704e+06
 melrose_final,excepted_endpoints,602
 melrose_final,exceptions,17
-melrose_final,hold_slack_ns,0.024949
+melrose_final,hold_slack_ns,0.030616
 melrose_final,max_delays_ns,39.444
 melrose_final,period_ns,8.194
-melrose_final,power_mw,85.524
-melrose_final,setup_slack_ns,0.08477
+melrose_final,power_mw,64.8988
+melrose_final,setup_slack_ns,0.008217
 melrose_final,synth_cells,45573
 melrose_final,timed_endpoints,34376
-melrose_final,wire_length_um,4.12457e+06
+melrose_final,wire_length_um,3.99031e+06

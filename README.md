@@ -14,54 +14,56 @@ revisions: `SIGNOFF PASS` from one `make signoff` on a clean checkout, and
 stayed open (55.6 % and 59.1 % as release 1.0 counted it).
 
 Release 1.1, which takes cell area out of both revisions in the frozen
-outline, is not declared yet. Its flow (commit `94359d2`) sizes the clock
-tree to its loads and places both revisions at a density of 0.55. In the
-candidate run r15 from a clean checkout of that commit, both revisions
-routed within their utilization bands. The base reached `SIGNOFF PASS`
-(28 passed) in that run, and `signoff run --release` on its closing
-database passed every check but `record`, whose stored figures were
-release 1.0's: it now has 811,580 um2 of cells against 889,920 and draws
-60.4 mW against 78.5. With r15's recorded figures in `runs/signoff.csv`,
-the same `--release` run gives `SIGNOFF PASS melrose_base: 30 passed`. The final revision's repair round stopped on a router fault
-(DRT-1231 at an SRAM clock pin). Commit `b9537b9` fixes it in a trial on
-the same database, but no `make signoff` has run with that fix.
+outline, is not declared yet. Its flow sizes the clock tree to its loads
+and places both revisions at a density of 0.55. Run r16, `make signoff`
+from a clean checkout of `a9f7eaa`, routed and repaired both revisions
+within their utilization bands (51.2 % and 55.1 %) and at 60.4 and 64.9 mW
+against 78.5 and 85.5 mW. It ended with `MAKE SIGNOFF FAILED`: the base
+revision reached `SIGNOFF PASS` (28 passed, and 30 passed from `signoff
+run --release` with the lock compared), while the final revision failed
+`electrical` alone, with six pins of one net at up to 1.055 ns of slew
+against 1.0 ns. The net's driver, an `sg13g2_buf_1`, was too weak for its
+wire, and the last-violation round had hung repeaters on it. Commit
+`2bb8fd3` sizes such drivers up first; on copies of r16's repaired
+databases (trial t16) the sign-off command's `electrical` and `slack`
+then pass on both revisions, with setup +0.090 ns on the final. No `make
+signoff` has run with that fix.
 
-| base, r15 (release 1.1 candidate) | final, r13 (release 1.0) |
+| base, r16 | final, r16 (fails `electrical`) |
 |---|---|
-| ![base revision, r15](runs/img/r15_base_routed.png) | ![final revision, r13](runs/img/r13_final_routed.png) |
+| ![base revision, r16](runs/img/r16_base_routed.png) | ![final revision, r16](runs/img/r16_final_routed.png) |
 
 ## Targets and results
 
 Release 1.0's figures come from r13 (`make signoff` on a clean checkout of
-`2d101ed`), the release 1.1 candidate's from r15 (the same command on a
-clean checkout of `94359d2`). In r15 the final revision has no closing
-database, so its column gives the routed database before the repair round.
+`2d101ed`), the 1.1 flow's from r16 (the same command on a clean checkout
+of `a9f7eaa`) and the `--release` runs on r16's closing databases.
 
-| target | specification | base 1.0 (r13) | final 1.0 (r13) | base (r15) | final (r15, routed) |
+| target | specification | base 1.0 (r13) | final 1.0 (r13) | base (r16) | final (r16) |
 |---|---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns | +0.141 ns | +0.098 ns (flow on extraction) |
-| hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns | +0.028 ns | +0.007 ns (flow on extraction) |
-| transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | not judged |
-| clock checks (pin slew, port skew) | pass | pass | pass | pass | not judged |
-| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) | same RTL and bench |
-| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) | same RTL and bench |
-| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) | same RTL and bench |
-| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,576 um2) | 55.0 % (871,262 um2) |
-| SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.657 ns, open | not measured |
-| clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open | 0.355 ns, open | not measured |
-| static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | 0.15 % | not judged |
-| power over the workload, typical | not above 1.0 | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | 60.4 mW (clock 22.7) | not judged |
-| DRC, LVS | clean | clean | clean | clean | not judged |
-| mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | same RTL and bench |
-| line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | same RTL and bench |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | not run |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) | not run |
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns | +0.141 ns | +0.008 ns |
+| hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns | +0.028 ns | +0.031 ns |
+| transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | 6 pins over slew (1.055 ns), fails |
+| clock checks (pin slew, port skew) | pass | pass | pass | pass | pass |
+| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) |
+| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) |
+| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) |
+| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,576 um2) | 55.1 % (872,093 um2) |
+| SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.657 ns, open | 0.814 ns |
+| clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open | 0.355 ns, open | 0.627 ns, open |
+| static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | 0.15 % | 0.22 % |
+| power over the workload, typical | not above 1.0 | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | 60.4 mW (clock 22.7) | 64.9 mW (clock 26.0) |
+| DRC, LVS | clean | clean | clean | clean | clean |
+| mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 |
+| line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | 99.94 % / 99.85 % |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | FAIL (27 passed; `electrical`) |
+| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) | FAIL (29 passed; `electrical`) |
 
 Release 1.0's utilization is given here as release 1.1 counts it, with
 tie cells and antenna diodes. Release 1.0's layout check left out the
-diodes and printed 55.6 % and 59.1 %. The base's r15 figures come from the
-`--release` run on its closing database and from r15's clock report and
-own checks. The RTL and the bench are those of 1.0.
+diodes and printed 55.6 % and 59.1 %. Clock power is that of the cells in
+the sign-off power check's clock group. The RTL and the bench are those of
+1.0. Run record: `runs/r16_release_run.rst`.
 
 ## Status
 
@@ -84,43 +86,52 @@ Closed:
   area.
 - Hand-off GDS and SPEF carry the build commit's time, so that a rebuild
   from one commit reproduces the manifest (`scripts/view_dates.py`). A
-  second build of the base's views of r15 from `94359d2` matched every
-  line of the first manifest.
+  second build of both revisions' views of r16 from `a9f7eaa` matched every
+  line of the run's manifests, GDS and SPEF included.
 - Base revision on the 1.1 flow: `SIGNOFF PASS melrose_base: 28 passed`
-  in r15 (`make signoff` from a clean checkout of `94359d2`) and
+  in r16 (`make signoff` from a clean checkout of `a9f7eaa`) and
   `SIGNOFF PASS melrose_base: 30 passed` from `signoff run --release` on
   its closing database, own checks passed, utilization 51.2 %, power
-  60.4 mW.
+  60.4 mW (r15 on `94359d2` gave the same cells and figures).
+- The final revision's repair round, which stopped on DRT-1231 in r15,
+  routes to 0 violations with every SRAM clock net routed again
+  (`b9537b9`, r16).
+- Both revisions' closing databases of r16 against release 1.0's
+  placement (built from `2d101ed`): same outline, core, 389 pins, 14
+  macros with master, position and orientation, and 8 scan chains.
 - `make compare-release` builds release 1.0 from `2d101ed` through
   placement and scan stitching and compares its outline, pins, macros and
   chain count with a build's closing databases (passes on r13's).
+- Up to the routed database, r16 repeated r15 file for file at 6 threads.
 - CI: `.ci/run` passed 5 of 5 on a fresh clone of `94359d2` with an empty
   HOME in 33.7 minutes, on 2 threads beside the r15 run. Later commits
-  change the repair rounds' rerouting of SRAM clock nets, documents and run
-  records; CI does not reach the repair rounds.
+  change the repair rounds (SRAM clock nets, weak drivers), documents,
+  scripts for the release notes and run records; CI does not reach the
+  repair rounds.
 
 Open:
 
 - Release 1.1 is not declared. The next step is one `make signoff` from a
-  clean checkout of the current commit, then `signoff run --release` on
-  both closing databases.
-- The final revision has no closing database on the 1.1 flow (r15 stopped
-  in its repair round; fix `b9537b9`, trial only).
+  clean checkout of a commit that holds `2bb8fd3`, then `signoff run
+  --release` on both closing databases.
+- The final revision fails sign-off's `electrical` check in r16 (6 pins of
+  one net at up to 1.055 ns against 1.0 ns at slow), and its setup slack
+  is +0.008 ns through the same net. The fix (`2bb8fd3`) has run only as
+  trial t16 on copies of r16's repaired databases (`runs/r16_release_run.rst`).
 - The base's SRAM branch ends 0.657 ns ahead of the register mean at
-  slow on r15's closing database, under the plan's 0.7 to 0.9 ns. The
-  repair round had set it to 0.791 ns on the extraction before its own
-  rerouting. Sign-off's slack, which holds the SRAM read and hold paths,
-  passes.
-- The `clk` register spread is 0.355 ns on r15's base against the plan's
-  budget of 0.30 ns (0.643 ns in release 1.0).
+  slow on r16's closing database (as on r15's), under the plan's 0.7 to
+  0.9 ns. The repair round had set it to 0.791 ns on the extraction
+  before its own rerouting. Sign-off's slack, which holds the SRAM read
+  and hold paths, passes.
+- The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) on
+  r16 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
+  1.0).
 - `runs/signoff.csv`, which the `record` check of `signoff run --release`
-  compares with, holds r15's figures for the base and release 1.0's for
-  the final revision.
+  compares with, holds r16's figures for both revisions; the final's come
+  from a sign-off run that failed `electrical`.
 - The candidates that the accounting left untaken (transition margin,
   shared tie cells, downsizing off the critical paths) are listed with
   their figures in `runs/r14_area_recovery.rst`.
-- The `clk` register spread misses the plan's budget of 0.30 ns in
-  release 1.0 (0.643 and 0.866 ns).
 - The flow's stock final report prints a static IR drop of 11 to 20 %
   against the sign-off's 0.20 %, from OpenSTA's propagated default
   activity (`runs/r13_ir_activity_probe.tcl`, examined in r13).
