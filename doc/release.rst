@@ -43,9 +43,12 @@ compared::
 The final revision has six pins of one net over the 1.0 ns slew limit at
 slow (worst 1.055 ns): an ``sg13g2_buf_1`` too weak for its wire, on which
 the last-violation round had placed repeaters. Commit ``2bb8fd3`` sizes
-such drivers up before repeaters are placed; on copies of r16's repaired
-databases (trial t16) sign-off's ``electrical`` and ``slack`` pass on both
-revisions. Release 1.1 needs one ``make signoff`` with that commit.
+such drivers up before repeaters are placed. On copies of r16's repaired
+databases (trial t16), that round and the DRC marker round gave
+``SIGNOFF PASS`` (30 passed) from ``signoff run --release`` on both
+revisions; those databases are no release, since they do not come from
+one ``make signoff``. Release 1.1 needs one ``make signoff`` with that
+commit.
 
 Both revisions are within their utilization bands in r16: the base at
 51.2 % (811,576 um2) and the final at 55.1 % (872,093 um2), against 52 %

@@ -107,8 +107,25 @@ figure                                            base            final
 drivers sized up                                  1               4
 far-end loads moved behind a repeater             6               2
 electrical, slack (``--only``, variant eco_fix)   pass, pass      pass, pass
+sign-off DRC of the round (DRC marker round)      clean           clean
 setup, hold (sign-off)                            +0.141, +0.028  +0.090, +0.031
+cell area (sign-off), utilization                 811,540 um2,    871,910 um2,
+                                                  51.2 %          55.1 %
+power over the workload, typical                  60.4 mW         64.9 mW
+``--release`` on the trial's closing database     PASS (30)       PASS (30)
 ================================================  ==============  ==============
+
+``signoff run --release`` from the project checkout (lock compared, r16's
+recorded figures in ``runs/signoff.csv``) on the trial's closing databases
+(variant ``eco_drc`` of the trial's build folder), 12 minutes each::
+
+  SIGNOFF PASS melrose_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS melrose_final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+These databases come from r16's repaired databases and a round of the
+later commit, not from one ``make signoff``, so they are no release. The
+trial shows what the fixed round gives on the same input; the own checks,
+views and clock reports were not run on them.
 
 On the final revision ``fanout33136`` and ``fanout33142`` went from
 ``sg13g2_buf_1`` and ``place29575`` and ``place29781`` from ``sg13g2_buf_2``

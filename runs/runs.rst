@@ -578,24 +578,24 @@ that the run did not reach.
    * - t16
      - base
      - 2bb8fd3 (trial)
-     - last-violation round with weak drivers sized up (1) on a copy of r16's repaired database; sign-off ``electrical``, ``slack`` pass
+     - last-violation round with weak drivers sized up (1) on a copy of r16's repaired database, DRC marker round (clean); ``--release`` on its result: SIGNOFF PASS (30 passed)
      - +0.141
      - 0
      - +0.028
      - -
+     - 0
      - -
-     - -
-     - -
+     - 811,540 um2, 51.2 %
      - ``r16_release_run.rst``
    * - t16
      - final
      - 2bb8fd3 (trial)
-     - same round (4 drivers sized up, 2 far-end loads moved instead of 17); sign-off ``electrical``, ``slack`` pass
+     - same round (4 drivers sized up, 2 far-end loads moved instead of 17), DRC marker round (clean); ``--release`` on its result: SIGNOFF PASS (30 passed)
      - +0.090
      - 0
      - +0.031
      - -
+     - 0
      - -
-     - -
-     - -
+     - 871,910 um2, 55.1 %
      - ``r16_release_run.rst``

@@ -24,10 +24,12 @@ run --release` with the lock compared), while the final revision failed
 `electrical` alone, with six pins of one net at up to 1.055 ns of slew
 against 1.0 ns. The net's driver, an `sg13g2_buf_1`, was too weak for its
 wire, and the last-violation round had hung repeaters on it. Commit
-`2bb8fd3` sizes such drivers up first; on copies of r16's repaired
-databases (trial t16) the sign-off command's `electrical` and `slack`
-then pass on both revisions, with setup +0.090 ns on the final. No `make
-signoff` has run with that fix.
+`2bb8fd3` sizes such drivers up first. On copies of r16's repaired
+databases (trial t16), that round and the DRC marker round gave
+`SIGNOFF PASS` (30 passed) from `signoff run --release` on both
+revisions, with setup +0.090 ns and hold +0.031 ns on the final, 55.1 %
+and 64.9 mW. Those databases are no release, since they do not come from
+one `make signoff`, and no `make signoff` has run with the fix.
 
 | base, r16 | final, r16 (fails `electrical`) |
 |---|---|
@@ -103,11 +105,9 @@ Closed:
   placement and scan stitching and compares its outline, pins, macros and
   chain count with a build's closing databases (passes on r13's).
 - Up to the routed database, r16 repeated r15 file for file at 6 threads.
-- CI: `.ci/run` passed 5 of 5 on a fresh clone of `94359d2` with an empty
-  HOME in 33.7 minutes, on 2 threads beside the r15 run. Later commits
-  change the repair rounds (SRAM clock nets, weak drivers), documents,
-  scripts for the release notes and run records; CI does not reach the
-  repair rounds.
+- CI: `.ci/run` passed 5 of 5 on a fresh clone of `42781d1` with an empty
+  HOME in 21.7 minutes (`NUM_CORES=2`, beside trial t16). Later commits
+  change documents and run records only.
 
 Open:
 
@@ -117,7 +117,8 @@ Open:
 - The final revision fails sign-off's `electrical` check in r16 (6 pins of
   one net at up to 1.055 ns against 1.0 ns at slow), and its setup slack
   is +0.008 ns through the same net. The fix (`2bb8fd3`) has run only as
-  trial t16 on copies of r16's repaired databases (`runs/r16_release_run.rst`).
+  trial t16 on copies of r16's repaired databases, where `--release`
+  passed on both revisions (`runs/r16_release_run.rst`).
 - The base's SRAM branch ends 0.657 ns ahead of the register mean at
   slow on r16's closing database (as on r15's), under the plan's 0.7 to
   0.9 ns. The repair round had set it to 0.791 ns on the extraction
