@@ -165,7 +165,7 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   rounds, then runs the sign-off command on each closing database, writes
   and reads back the hand-off views, reports the clock trees and runs the
   own checks, and compares the revisions. It ends with `MAKE SIGNOFF
-  PASSED` or `MAKE SIGNOFF FAILED`, and takes about four hours (228 minutes in r13)
+  PASSED` or `MAKE SIGNOFF FAILED`, and takes three to four hours (228 minutes in r13, 184 in r16)
   on 6 threads a revision. `make integration-tables RUN=NAME` then writes
   the generated tables of `doc/integration.rst`.
 - `make compare-release` (`RELEASE_REF`, default `2d101ed`) builds that
