@@ -1,3 +1,51 @@
+# BRANCH STAGES
+proc pad_behind {inst name} {
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set pad_net [odb::dbNet_create [ord::get_db_block] ${name}_in]
+  $pad_net setSigType CLOCK
+  set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  lassign [$inst getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  $output disconnect
+  $output connect $pad_net
+  [$pad findITerm A] connect $pad_net
+  [$pad findITerm X] connect $net
+  return $pad
+}
+
+# Takes out the buffer that the instance drives, where it is the only load.
+proc remove_behind {inst} {
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set stage [$iterm getInst]
+    }
+  }
+  set downstream [[$stage findITerm X] getNet]
+  $output disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  $output connect $downstream
+}
+
+# SRAM BRANCH
+proc sram_pin_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins */A_CLK] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict set arrivals [file dirname [get_full_name $pin]] [expr {[dict get $times clk slow] * 1e9}]
+  }
+  return $arrivals
+}
+
+proc sram_offset {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 # REGISTER GROUPS
 # Takes out the buffer that drives the input of the instance.
 proc remove_ahead {inst} {

@@ -1,21 +1,5 @@
 source [file join [file dirname [info script]] clock_skew.tcl]
 
-proc pad_behind {inst name} {
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  set pad_net [odb::dbNet_create [ord::get_db_block] ${name}_in]
-  $pad_net setSigType CLOCK
-  set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  lassign [$inst getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  $output disconnect
-  $output connect $pad_net
-  [$pad findITerm A] connect $pad_net
-  [$pad findITerm X] connect $net
-  return $pad
-}
-
 # REGISTER TREE ON EXTRACTION
 # The tree builder hangs the free registers on a tree of their own
 # (clk_regs) and puts delay stages ahead of its root, to meet the clock
@@ -41,14 +25,6 @@ proc eco_prepare {} {
 }
 
 source [file join [file dirname [info script]] eco_open.tcl]
-
-proc load_parasitics {} {
-  estimate_parasitics -global_routing
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-  }
-  sta::worst_slack_cmd max
-}
 
 # A changed net is timed on its global route. On most nets that reads more
 # wire capacitance than extraction, but on the nets over the limit it read
@@ -133,20 +109,6 @@ foreach net $clock_nets {
 # while the offset is over SRAM_CLOCK_OFFSET, or the stages ahead of the
 # root are taken out while it is under. A pad sits on the buffer that it
 # follows, so only a short net loses its extraction.
-proc sram_pin_arrivals {} {
-  set arrivals {}
-  foreach pin [get_pins */A_CLK] {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict set arrivals [file dirname [get_full_name $pin]] [expr {[dict get $times clk slow] * 1e9}]
-  }
-  return $arrivals
-}
-
-proc sram_offset {arrivals} {
-  set values [dict values $arrivals]
-  return [expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 suppress_message STA 1651
 set sram_pads 0
 set pad_delay 0.12

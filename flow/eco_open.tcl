@@ -29,6 +29,14 @@ foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
 
+proc load_parasitics {} {
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+  }
+  sta::worst_slack_cmd max
+}
+
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
