@@ -11,9 +11,10 @@ change to the chip's floorplan. The ports and registers are specified in
 Figures measured on a layout are marked with the run that made them. They
 stand in tables generated from that run (section Measured figures), so that a
 later run replaces them with one command (section Rebuilding the views). The
-present figures come from run r13 (``make signoff`` as one command from a
-clean checkout of commit ``2d101ed``); both revisions are at ``SIGNOFF
-PASS`` there (see ``README.md``).
+present figures come from run r18, the release run of release 1.1
+(``make signoff`` as one command from a clean checkout of commit
+``c61c585``); both revisions are at ``SIGNOFF PASS`` there (see
+``README.md``).
 Figures in the text that name another run are that run's.
 
 Outline and pins
@@ -65,8 +66,8 @@ fast corner.
 - The 14 SRAM clock pins hang on an early branch of the ``clk`` tree, planned
   0.7 to 0.9 ns ahead of the register mean at slow. No port reaches an SRAM
   pin without a register, so the branch does not show at the boundary. The
-  clock reports of r13 measured the branch at 0.804 ns (base) and
-  0.845 ns (final) ahead of the register mean at slow, with the flow's own
+  clock reports of r18 measured the branch at 0.831 ns (base) and
+  0.814 ns (final) ahead of the register mean at slow, with the flow's own
   extraction of the closing database.
 - Each clock pin is timed as driven by an ``sg13g2_buf_8``. A weaker driver
   slows the clock edge at the block's root buffer and adds to the insertion
@@ -214,9 +215,9 @@ with the chip's points.
   Where a line is wider than 5 um and runs beside another for more than
   50 um, the gap is at least 5 um.
 - The supply current follows from the workload power in the same table, at
-  1.2 V. Against the 25 mA planned, the workload drew about 65 mA (base,
-  78.5 mW) and 71 mA (final, 85.5 mW) in run r13, about half of
-  it in the clock tree.
+  1.2 V. Against the 25 mA planned, the workload drew about 50 mA (base,
+  60.4 mW) and 54 mA (final, 64.9 mW) in run r18, 38 % and 40 % of it
+  in the clock tree.
 
 Layers and keep-outs
 --------------------

@@ -626,7 +626,13 @@ closer pair.
 - Clock-pin slew stays within 150 ps at typical. We measure it ourselves on
   the final layout at every corner and mode, on every pin of the tree.
 - The 14 SRAM clock pins hang on a dedicated branch targeted 0.7 to 0.9 ns
-  before the register mean at slow (see Read capture and timing).
+  before the register mean at slow (see Read capture and timing). The
+  post-route repair trims it on the sign-off extraction, aiming at 0.85 ns,
+  and then routes every SRAM clock net again, which moved the offset by up
+  to 0.13 ns (base of r16). The last-violation round therefore reads it
+  once more on the extraction of the repaired database and moves one stage
+  at the branch root where it lies outside 0.7 to 0.9 ns. A stage there is
+  worth 0.16 to 0.25 ns.
 - Registers on port paths stay near the mean arrival of the tree. No port
   reaches a macro pin without a register between them, because the macro
   clocks are far from that mean. The one exception is ``test_mode`` on the

@@ -4,10 +4,11 @@ Melrose-CPU release notes
 Release 1.1
 -----------
 
-Release 1.1 takes cell area out of both revisions in the frozen outline,
-so that utilization meets the specification's targets. The RTL, the
-testbench, the constraints, the floorplan, the pins and the macros are
-those of release 1.0. The changes are in the flow:
+Release 1.1 is the design state of commit ``c61c585``. It takes cell area
+out of both revisions in the frozen outline, so that utilization meets the
+specification's targets. The RTL, the testbench, the constraints, the
+floorplan, the pins and the macros are those of release 1.0. The changes
+are in the flow:
 
 - The clock tree is built from ``sg13g2_buf_8`` on the trunk and the
   register leaves, and every clock gate drives one ``sg13g2_buf_4`` leaf
@@ -28,45 +29,46 @@ those of release 1.0. The changes are in the flow:
 - The last-violation round sizes up a weak buffer or inverter that drives
   a far-end load over 80 % of the slew limit, before it places repeaters
   (``2bb8fd3``, r16 and trial t16).
+- The last-violation round reads the SRAM branch's offset again on the
+  extraction of the repaired database and puts in or takes out one stage
+  at the branch root where it lies outside 0.7 to 0.9 ns (``c61c585``,
+  trial t17 and r18).
 
-Release 1.1 is not declared yet. No ``make signoff`` has brought both
-revisions to ``SIGNOFF PASS`` on the 1.1 flow. Run r16
-(``runs/r16_release_run.rst``), ``make signoff NUM_CORES=6
-SIGNOFF_ARGS=--record`` from a clean checkout of ``a9f7eaa``, ended with
-``MAKE SIGNOFF FAILED`` after 184 minutes. ``signoff run --release`` on its
-closing databases, from the project checkout so that the lock is
-compared::
+Run r18 (``runs/r18_release_run.rst``), ``make signoff NUM_CORES=6
+SIGNOFF_ARGS=--record`` as one command from a clean checkout of
+``c61c585``, ended with ``MAKE SIGNOFF PASSED`` after 174 minutes: both
+revisions at ``SIGNOFF PASS`` (28 passed), their own checks, the views'
+read-back and the revision comparison passed. ``signoff run --release`` on
+the two closing databases (variant ``eco_drc`` of r18), from the project
+checkout so that the lock is compared, with r18's recorded figures in
+``runs/signoff.csv``::
 
   SIGNOFF PASS melrose_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
-  SIGNOFF FAIL melrose_final (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS melrose_final: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The final revision has six pins of one net over the 1.0 ns slew limit at
-slow (worst 1.055 ns): an ``sg13g2_buf_1`` too weak for its wire, on which
-the last-violation round had placed repeaters. Commit ``2bb8fd3`` sizes
-such drivers up before repeaters are placed. On copies of r16's repaired
-databases (trial t16), that round and the DRC marker round gave
-``SIGNOFF PASS`` (30 passed) from ``signoff run --release`` on both
-revisions; those databases are no release, since they do not come from
-one ``make signoff``. Release 1.1 needs one ``make signoff`` with that
-commit.
+The base revision fills 51.2 % (811,525 um2) and the final revision 55.1 %
+(871,906 um2), against 52 % and 56 % +- 2. Power over the workload at
+typical is 60.4 mW on the base and 64.9 mW on the final, against 78.5 and
+85.5 mW in release 1.0. Setup slack at slow is +0.141 and +0.090 ns, hold
+slack at fast +0.028 and +0.031 ns.
 
-Both revisions are within their utilization bands in r16: the base at
-51.2 % (811,576 um2) and the final at 55.1 % (872,093 um2), against 52 %
-and 56 % +- 2. Power over the workload at typical is 60.4 mW on the base
-and 64.9 mW on the final, against 78.5 and 85.5 mW in release 1.0.
+Commits after ``c61c585`` change documents and run records only.
 
 Area by class
 ~~~~~~~~~~~~~
 
-Release 1.0 (r13) against r16, from ``scripts/area_accounting.py`` with
-the sign-off command's per-instance power over the workload at typical,
-set side by side by ``scripts/area_compare.py``. The base's closing
-database of r16 has the same cells as r15's.
+Release 1.0 (r13) against release 1.1 (r18), from
+``scripts/area_accounting.py`` with the sign-off command's per-instance
+power over the workload at typical, set side by side by
+``scripts/area_compare.py``. The cells are counted by the step that
+inserted them. The largest change is in the tree builder's buffers, which
+release 1.1 builds from ``sg13g2_buf_8`` and ``sg13g2_buf_4`` in place of
+``sg13g2_buf_16``.
 
 Base revision:
 
 ================================================  =========  =======  ======  =========  =======  ======
-class                                             cells 1.0  um2 1.0  mW 1.0  cells r16  um2 r16  mW r16
+class                                             cells 1.0  um2 1.0  mW 1.0  cells r18  um2 r18  mW r18
 ================================================  =========  =======  ======  =========  =======  ======
 scan flops and other sequential cells             5,216      331,522  20.72   5,216      331,585  20.64
 synthesized logic                                 24,192     280,142  3.36    24,192     279,996  3.26
@@ -87,23 +89,23 @@ hold repair after global route                    198        3,233    0.08    0 
 clock tree, SRAM branch                           83         2,134    1.34    81         2,105    1.28
 repair after the tree (design and setup)          148        1,856    0.16    180        1,880    0.16
 antenna diodes, router                            237        1,290    0.00    192        1,045    0.00
-post-route repair                                 43         617      0.10    32         463      0.09
-last-violation round                              28         408      0.00    10         154      0.00
+post-route repair                                 43         617      0.10    31         455      0.08
+last-violation round                              28         408      0.00    7          111      0.00
 clock tree, sink and fanout buffers               11         259      0.11    19         448      0.19
-standard cells, fill and decap aside              48,862     889,918  68.73   47,485     811,576  50.58
-of which above the smallest size of the function  8,423      130,096  -       7,686      65,346   -
+standard cells, fill and decap aside              48,862     889,918  68.73   47,481     811,525  50.57
+of which above the smallest size of the function  8,423      130,096  -       7,683      65,324   -
 clock tree, gated leaf buffers                    0          0        -       458        6,648    0.95
 ================================================  =========  =======  ======  =========  =======  ======
 
-Final revision (r16's closing database, which fails ``electrical``):
+Final revision:
 
 ================================================  =========  =======  ======  =========  =======  ======
-class                                             cells 1.0  um2 1.0  mW 1.0  cells r16  um2 r16  mW r16
+class                                             cells 1.0  um2 1.0  mW 1.0  cells r18  um2 r18  mW r18
 ================================================  =========  =======  ======  =========  =======  ======
 scan flops and other sequential cells             5,271      335,161  20.95   5,271      335,143  20.88
 synthesized logic                                 26,299     302,892  3.45    26,299     302,856  3.41
-port buffers and timing-driven placement          10,673     108,960  4.36    10,675     108,842  4.32
-clock tree, builder buffers                       2,139      97,025   29.71   915        21,582   15.15
+port buffers and timing-driven placement          10,673     108,960  4.36    10,675     108,853  4.32
+clock tree, builder buffers                       2,139      97,025   29.71   915        21,582   15.14
 clock tree, skew pads                             1,376      19,973   7.61    2,028      29,437   6.10
 tie cells                                         1,347      9,776    0.00    1,347      9,776    0.00
 slew, capacitance and fanout repair at placement  1,138      9,660    0.02    1,138      9,658    0.02
@@ -118,95 +120,103 @@ clock gates                                       163        5,028    0.34    16
 hold repair after global route                    170        2,776    0.03    59         963      0.01
 clock tree, SRAM branch                           109        2,511    1.47    86         2,146    1.33
 repair after the tree (design and setup)          198        2,366    0.22    192        2,188    0.24
-antenna diodes, router                            263        1,432    0.00    235        1,279    0.00
-post-route repair                                 51         749      0.10    40         553      0.07
+antenna diodes, router                            263        1,432    0.00    236        1,285    0.00
+post-route repair                                 51         749      0.10    40         568      0.07
 clock tree, sink and fanout buffers               13         394      0.14    13         307      0.12
-last-violation round                              21         292      0.00    18         270      0.01
-standard cells, fill and decap aside              53,282     946,095  75.71   52,580     872,093  55.09
-of which above the smallest size of the function  9,884      144,423  -       9,497      76,952   -
+last-violation round                              21         292      0.00    3          53       0.00
+standard cells, fill and decap aside              53,282     946,095  75.71   52,566     871,906  55.07
+of which above the smallest size of the function  9,884      144,423  -       9,484      76,869   -
 clock tree, gated leaf buffers                    0          0        -       436        6,329    0.96
 ================================================  =========  =======  ======  =========  =======  ======
-
 
 Floorplan against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-r16's closing databases of both revisions against release 1.0's, built
+r18's closing databases of both revisions against release 1.0's, built
 from ``2d101ed`` through placement and scan stitching
-(``scripts/compare_revisions.py --labels 2d101ed r16``): outline, core,
+(``scripts/compare_revisions.py --labels 2d101ed r18``): outline, core,
 389 pins, 14 macros with master, position and orientation, and 8 scan
 chains are the same on both revisions.
 
-Views of r16
-~~~~~~~~~~~~
+Views
+~~~~~
 
-The views that ``make handoff`` wrote from r16's closing databases, and
+The views that ``make handoff`` wrote from r18's closing databases, and
 that ``make check-handoff`` read back (``HAND-OFF CHECK PASSED`` on both).
-They are not release 1.1's views, since the final revision fails
-sign-off. A second build from another clean checkout of ``a9f7eaa`` gave
-the same manifests line for line, GDS and SPEF included, since those two
-carry the commit's time (``scripts/view_dates.py``).
+SHA-256 checksums are those of the manifest beside the views
+(``build/REV/handoff/MANIFEST``), whose first line names the closing
+database by its path in the build folder. The GDS and SPEF views carry the
+commit's time (``scripts/view_dates.py``), so a rebuild from ``c61c585``
+reproduces every checksum: a second build from another clean checkout of
+that commit, on r18's closing databases, gave the same manifests line for
+line. Views are built, never committed.
 
 Base revision (manifest line: ``melrose_base from
 build/melrose_base/results/ihp-sg13g2/melrose_base/eco_drc/6_final.odb,
-commit a9f7eaa``):
+commit c61c585``, with r18's build folder in place of ``build``):
 
 ======================  ========  ================================================================
 file                    bytes     sha256
 ======================  ========  ================================================================
-melrose.gds             65165874  352cc2e655fa323087064788b12356495820496cc4c9320e4cb3e9bab4847885
+melrose.gds             65162914  ee4ef23067addccdb6749b74cf4997dbc457d0610147cc191686637e059665ff
 melrose.lef             125181    e30928641e418f5657296bc4dba3fecb01241c3f5c2a02055bdda6778a8e53c7
-melrose.v               5833968   1a1252a46ace23a43c7b0cf1225721c6f65fc8da942eb531b2ccfff8ee80754d
-melrose_lvs.v           7259386   47a20ba60366c9caf9a78ec646d67d6964e270590363af21e745f23014d78042
-melrose_slow.lib        262935    4588c1c9d825c97de0710cafea1a67a2f3a5f2494fc94fe09f67ae061d063ac1
-melrose_slow.spef       55333089  0e9a18083d0555d97cbea982fb53694c348c4b098da8a164b7bbc85b39fd0af2
-melrose_func_slow.sdc   172624    9449febe5d1444e77b36fb12a04384e9e63d89c251110a2d9034cc748e07901c
-melrose_shift_slow.sdc  173293    2f19117f9de63cddfabdf7bb23982ccbf6f3faa8fb9f820799c1d7d3c3da754b
-melrose_typ.lib         262949    c666c64ab8c56339f33036405a64f6da9028e5185444348987fff1454b31dd5b
-melrose_typ.spef        55333086  252a73cdaa900b8f2e8217c0e1bbb002f71241a2aa384904e28931290adf52f6
+melrose.v               5833501   6ca7352bbca116a45d1afda6235336549f86f07873d678240abb68c91865cd5c
+melrose_lvs.v           7258799   d411fb305e5766772671f53f0158a94d312f81d2c8014ddac44032e061c514dc
+melrose_slow.lib        262935    472b2fee299c3163f1c90456d3cf69a6ca29d627eb84d65565ac535d799507b9
+melrose_slow.spef       55329853  299116fb4c34e0eca471b5ae4a3cb83baf94edabdd0a2eae2582aa882f7f4ec8
+melrose_func_slow.sdc   158824    76cc110820de27f48dabe6d9e86a4752acac5741408c5f8ade7ee4d379342420
+melrose_shift_slow.sdc  159447    ee98e1cf2ccf94d5fa1d84bd659dd07ae53ab836a7adeae658f440643a1423f0
+melrose_typ.lib         262949    1fe996fe3578fa9143d8b82aed91b7c8710fee02220f178045e062fb5257cdd6
+melrose_typ.spef        55329850  7e71c0c0ac15471cd4bf8d0031a6e56a6d9cd823e1b0283a44823b2d343aa32f
 melrose_func_typ.sdc    165858    9782084ab621771e07411b9f25c59e072660ce0d236c60fe6c0854fdc2f47af3
 melrose_shift_typ.sdc   166499    34a269344ea27a3abc0e97eb57e5bc118103acc31faeb4a9b705e1e2ed582d92
-melrose_fast.lib        262968    2f59adf7d1148ff0b7faeb216db02d841e9c3a501b52e1079e45064a47d4ca46
-melrose_fast.spef       55333089  99874db06c797ed00088be72d9e37a62932e678196f71d3ed9360660ee298454
-melrose_func_fast.sdc   161926    c8ce8499041ffde5e22d6cfce8ba9ff333a4abcc0a234fec4a42c65207d0876c
-melrose_shift_fast.sdc  162543    7a40ba8afa108288b500f5699ca4d03a9e3b7e78ba21d7fcd92827ada5f88eaa
+melrose_fast.lib        262968    c791563c76cf7048c81c3dd4d6425429d983c199913f78eced9c887c31c1fb82
+melrose_fast.spef       55329853  bef9a796c4a2186b11b26642f1728cabe89236ce7675231b2056c591017383df
+melrose_func_fast.sdc   158326    c2ee8490714d8a012300deb24b05039345dad9e559b58197ce19088f53cb9ff0
+melrose_shift_fast.sdc  158931    c4952fa8e6c4a57d3962eb7653f527b1ec3ea9b0a428fcd7114aa8a5f1896c59
 ======================  ========  ================================================================
 
 Final revision (manifest line: ``melrose_final from
 build/melrose_final/results/ihp-sg13g2/melrose_final/eco_drc/6_final.odb,
-commit a9f7eaa``):
+commit c61c585``, with r18's build folder in place of ``build``):
 
 ======================  ========  ================================================================
 file                    bytes     sha256
 ======================  ========  ================================================================
-melrose.gds             69448026  2db287471743ad4d764a2bdb142ed2f79996975a48811f0c5d53352388190456
-melrose.lef             123181    76b354e462a7e9b9a774e3bfcb1ebb50b6fb86d99ca7491f0be8fe5c4fad9752
-melrose.v               6333417   a04026c535c85bf820a483217e2977060a317fed91750a7b8343d2709d5c7e0e
-melrose_lvs.v           7911685   12e91721b8948175bd18a4801029b8a576e0139e59e0ed07fcd59406763301a0
-melrose_slow.lib        262949    17a77a1139435652646ce304736c1e5977650b83d8634004c91bb2f80ee4791e
-melrose_slow.spef       60212764  f5c6b31e06e5db7179c3a10cf1e409dda30976419a4116688387b9ad0d782662
-melrose_func_slow.sdc   162424    dde7769ed1af5e8194779eb79281183d4dcbedba7fb8efe9f093d4f84cc360f8
-melrose_shift_slow.sdc  163059    a2d86517cdea3e68efedb0cba75351cd967f2f1b3bffdf6df7ba0e3b229af598
-melrose_typ.lib         262956    ab86102f6dcdd3319e40e716c75c4087d52c186a45ceccbe818a59833e0178e3
-melrose_typ.spef        60212761  1f89b3df44b2d360b87db8186c3a3185111cf0bd7b88ef22c4e69fc02743f267
-melrose_func_typ.sdc    164990    e56969a0bc99099aeb495810427229e050ab3569f8f83ef24ce1eaddafa47216
-melrose_shift_typ.sdc   165639    8ebd25d0929aa34401c07328be2df9612ae1f7c6b6175f52b790b907e05bf55b
-melrose_fast.lib        262970    d1b701265e31758f84b903c0dfae766380dbfceadb914830b8da7cf91c15d947
-melrose_fast.spef       60212764  54cf25948781976a7e2dddf9704fcfc3b43693170d8dd2b699dfef6ac1e2a313
-melrose_func_fast.sdc   160458    da52cad719e8aad98cfc5314d65ea3591dd4fae3a9e1f3194aa375ed0afcfb84
-melrose_shift_fast.sdc  161081    3fdc9c2ed7d2e10b7ebbc6f22a21d315421fb8aca0943ba6be61af729af45a89
+melrose.gds             69430552  4fdc7b479a441e7962939cbbc646fcf79b9c7a501a936a727ce14a04003a3770
+melrose.lef             123181    fc5ece1279f6cd2a1cb609b1e4e4e05383652d0e03b143c5910ce9725691324c
+melrose.v               6331796   af8dc78afa7cc7e2e98d3483c434f3467665b22ab21a2384ee9bc5f7c1f52b11
+melrose_lvs.v           7909644   2d604475855d16171765b959b1b4bdea03e244b0184f60ef3e11dfb0c1024547
+melrose_slow.lib        262948    061b2344cd66fb6b4aa76a561ef6835487cd5ac86ba782369888f9232f30a008
+melrose_slow.spef       60196794  b3db7fd9b4db8a84eec4eea9a22eb178ad4ea82f2428f52a4372164a5080fbb5
+melrose_func_slow.sdc   158224    0b2dcb0cb80e9554022c6bc971f5ad45c2312581315ece9df8cd8439e528e5e3
+melrose_shift_slow.sdc  158845    49bab4bec922c6191bc21cd0e4db95307741e48cae019fc2d6c31eaa22ea74a9
+melrose_typ.lib         262956    b4c0fd4e98782827c1998683b9c047adb71155963c9f382dcc0c9689dd263c03
+melrose_typ.spef        60196791  56d155743fb20e42cdebbb5d2d7d4bc37da30283d4b8b486dc710fdd1c799e31
+melrose_func_typ.sdc    158990    c4a93664f933f95b8f36070dbf2eec0d68b5e3512cd78ce80fb1e2d73a94f8a7
+melrose_shift_typ.sdc   159619    9d1c3864147e94197f6a80abbb15786bbf42fd2b2abebf9f7ebbea934fd00355
+melrose_fast.lib        262969    0d85fd4e84ee730300d1dbdead6bf483c7241f1f1158a9c52adfecc76b9dd88a
+melrose_fast.spef       60196794  c436721de2162c1b2e1e9ecf0865a45305592500677595cbd22e8b7319fff544
+melrose_func_fast.sdc   162858    2535348a29157f50d13a7949a02d596f0ddb10af3d30690807e81681935233ad
+melrose_shift_fast.sdc  163489    46e42b31eb5f872a72c6ffc1f616d99a8c84544b462c23a870d41b50489acdf1
 ======================  ========  ================================================================
 
 Not run for 1.1
 ~~~~~~~~~~~~~~~
 
-- ``make signoff`` with ``2bb8fd3``; the fix has run on r16's repaired
-  databases only (trial t16).
-- ``make compare-release`` on r16's build; the comparison above read the
-  release 1.0 placement that ``make compare-release`` built in r13's
-  build folder.
-- ``make integration-tables`` on r16; ``doc/integration.rst`` gives
-  release 1.0's figures.
+- ``make compare-release`` on r18's build. The comparison above read the
+  release 1.0 placement that ``make compare-release`` built in r13's build
+  folder.
+- A rebuild of release 1.0 from ``2d101ed`` since r13.
+- The DRC marker rounds of trial t17, stopped to free the cores for r18.
+
+Open after 1.1
+~~~~~~~~~~~~~~
+
+- The ``clk`` register spread at slow is 0.355 ns on the base and
+  0.627 ns on the final, against the plan's budget of 0.30 ns.
+- The area candidates that the accounting left untaken are listed in
+  ``runs/r14_area_recovery.rst``.
 
 Rebuilding release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -599,3 +599,51 @@ that the run did not reach.
      - -
      - 871,910 um2, 55.1 %
      - ``r16_release_run.rst``
+   * - t17
+     - base
+     - c61c585 (trial)
+     - last-violation round with the SRAM branch trim on a copy of r16's repaired database: the repair round's pad behind ``clk_sram_root`` taken out (offset 0.682 to 0.860 ns in the round, 0.831 ns in the clock report); ``--only parasitics,electrical,slack,clocks``: 4 passed; DRC marker round stopped unfinished
+     - +0.141
+     - 0
+     - +0.028
+     - -
+     - -
+     - -
+     - -
+     - ``r18_release_run.rst``
+   * - t17
+     - final
+     - c61c585 (trial)
+     - same round: offset 0.840 ns, branch left as it was; ``--only parasitics,electrical,slack,clocks``: 4 passed; DRC marker round stopped unfinished
+     - +0.090
+     - 0
+     - +0.031
+     - -
+     - -
+     - -
+     - -
+     - ``r18_release_run.rst``
+   * - r18
+     - base
+     - c61c585
+     - release 1.1: ``make signoff`` from a clean checkout (MAKE SIGNOFF PASSED, 174 min): routed database the same files as r16's; repair, last-violation round (SRAM branch 0.831 ns), DRC marker round (clean), sign-off: SIGNOFF PASS (28 passed); ``--release`` on the closing database: SIGNOFF PASS (30 passed)
+     - +0.141
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 47,481
+     - 811,525 um2, 51.2 %
+     - ``r18_release_run.rst``
+   * - r18
+     - final
+     - c61c585
+     - release 1.1: same command, last-violation round (4 weak drivers sized up), DRC marker round (clean), sign-off: SIGNOFF PASS (28 passed); ``--release`` on the closing database: SIGNOFF PASS (30 passed)
+     - +0.090
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 52,566
+     - 871,906 um2, 55.1 %
+     - ``r18_release_run.rst``

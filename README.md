@@ -8,134 +8,114 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions.
 
-Release 1.0 (commit `2d101ed`, run r13) is the signed-off state of both
+Release 1.1 (commit `c61c585`, run r18) is the signed-off state of both
 revisions: `SIGNOFF PASS` from one `make signoff` on a clean checkout, and
-`signoff run --release` passing on both closing databases. Its utilization
-stayed open (55.6 % and 59.1 % as release 1.0 counted it).
+`signoff run --release` passing on both closing databases. It takes cell
+area out of both revisions in the frozen outline of release 1.0, so that
+utilization is within its band on both (51.2 % and 55.1 % against 52 % and
+56 % +- 2), and power over the workload falls from 78.5 to 60.4 mW on the
+base and from 85.5 to 64.9 mW on the final revision. The RTL, the
+testbench, the constraints, the floorplan, the pins and the macros are
+those of release 1.0 (commit `2d101ed`, run r13), which still builds from
+its commit. Release notes: `doc/release.rst`.
 
-Release 1.1, which takes cell area out of both revisions in the frozen
-outline, is not declared yet. Its flow sizes the clock tree to its loads
-and places both revisions at a density of 0.55. Run r16, `make signoff`
-from a clean checkout of `a9f7eaa`, routed and repaired both revisions
-within their utilization bands (51.2 % and 55.1 %) and at 60.4 and 64.9 mW
-against 78.5 and 85.5 mW. It ended with `MAKE SIGNOFF FAILED`: the base
-revision reached `SIGNOFF PASS` (28 passed, and 30 passed from `signoff
-run --release` with the lock compared), while the final revision failed
-`electrical` alone, with six pins of one net at up to 1.055 ns of slew
-against 1.0 ns. The net's driver, an `sg13g2_buf_1`, was too weak for its
-wire, and the last-violation round had hung repeaters on it. Commit
-`2bb8fd3` sizes such drivers up first. On copies of r16's repaired
-databases (trial t16), that round and the DRC marker round gave
-`SIGNOFF PASS` (30 passed) from `signoff run --release` on both
-revisions, with setup +0.090 ns and hold +0.031 ns on the final, 55.1 %
-and 64.9 mW. Those databases are no release, since they do not come from
-one `make signoff`, and no `make signoff` has run with the fix.
-
-| base, r16 | final, r16 (fails `electrical`) |
+| base, r18 | final, r18 |
 |---|---|
-| ![base revision, r16](runs/img/r16_base_routed.png) | ![final revision, r16](runs/img/r16_final_routed.png) |
+| ![base revision, r18](runs/img/r18_base_routed.png) | ![final revision, r18](runs/img/r18_final_routed.png) |
 
 ## Targets and results
 
 Release 1.0's figures come from r13 (`make signoff` on a clean checkout of
-`2d101ed`), the 1.1 flow's from r16 (the same command on a clean checkout
-of `a9f7eaa`) and the `--release` runs on r16's closing databases.
+`2d101ed`), release 1.1's from r18 (the same command on a clean checkout of
+`c61c585`) and the `--release` runs on r18's closing databases.
 
-| target | specification | base 1.0 (r13) | final 1.0 (r13) | base (r16) | final (r16) |
+| target | specification | base 1.0 (r13) | final 1.0 (r13) | base 1.1 (r18) | final 1.1 (r18) |
 |---|---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns | +0.141 ns | +0.008 ns |
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns | +0.141 ns | +0.090 ns |
 | hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns | +0.028 ns | +0.031 ns |
-| transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | 6 pins over slew (1.055 ns), fails |
+| transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | none over |
 | clock checks (pin slew, port skew) | pass | pass | pass | pass | pass |
 | throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) |
 | taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) |
 | load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) |
-| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,576 um2) | 55.1 % (872,093 um2) |
-| SRAM clocks ahead of the register mean, slow | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.657 ns, open | 0.814 ns |
+| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) |
+| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.831 ns | 0.814 ns |
 | clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open | 0.355 ns, open | 0.627 ns, open |
 | static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | 0.15 % | 0.22 % |
 | power over the workload, typical | not above 1.0 | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | 60.4 mW (clock 22.7) | 64.9 mW (clock 26.0) |
 | DRC, LVS | clean | clean | clean | clean | clean |
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 |
 | line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | 99.94 % / 99.85 % |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | FAIL (27 passed; `electrical`) |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) | FAIL (29 passed; `electrical`) |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) |
+| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) |
 
 Release 1.0's utilization is given here as release 1.1 counts it, with
 tie cells and antenna diodes. Release 1.0's layout check left out the
-diodes and printed 55.6 % and 59.1 %. Clock power is that of the cells in
-the sign-off power check's clock group. The RTL and the bench are those of
-1.0. Run record: `runs/r16_release_run.rst`.
+diodes and printed 55.6 % and 59.1 %. Utilization and cell area are the
+layout check's. The two rows marked plan are budgets of the plan
+(sections Clocks and Budgets), which the sign-off command does not judge.
+Clock power is that of the cells in the sign-off power check's clock
+group. Run record: `runs/r18_release_run.rst`.
 
 ## Status
 
+The figures here come from commit `c61c585` (r18) unless another run is
+named. Later commits change documents and run records only.
+
 Closed:
 
-- Release 1.0: see `doc/release.rst` and `runs/r13_release_run.rst`.
-- Area accounting of release 1.0 by class and inserting step, with the
-  clock network's power by class (`scripts/area_accounting.py`,
-  `runs/r14_area_recovery.rst`). The tree builder's `sg13g2_buf_16`
-  buffers were 5.7 and 6.1 points of utilization and 26.4 and 29.7 mW.
+- Release 1.1: `make signoff` from a clean checkout of `c61c585` (r18, 174
+  minutes at 6 threads a revision) ended with `MAKE SIGNOFF PASSED`, both
+  revisions at `SIGNOFF PASS` (28 passed), own checks, hand-off read-back
+  and revision comparison passed. `signoff run --release` on both closing
+  databases, with the lock compared: `SIGNOFF PASS` (30 passed) on both.
+- Utilization within its band on both revisions (51.2 % and 55.1 %), power
+  not above release 1.0's (60.4 against 78.5 mW, 64.9 against 85.5 mW).
+- Area accounting of release 1.0 and 1.1 by class and inserting step, with
+  the clock network's power by class (`scripts/area_accounting.py`,
+  `runs/r14_area_recovery.rst`, tables in `doc/release.rst`).
 - The clock tree is built from `sg13g2_buf_8`, every clock gate drives
   one `sg13g2_buf_4` leaf buffer, and the free-register root is trimmed
-  after the tree (plan, Clock tree cells; review rows DR-35 to DR-38). At
-  the tree stage this took 64,600 um2 off the base and 71,900 um2 off the
-  final revision (trial r14t).
+  after the tree (plan, Clock tree cells; review rows DR-35 to DR-38).
 - Both revisions place at 0.55. At 0.60 the base's repair after global
   route stopped on a router fault (GRT-0183, r14).
 - The layout check and the plan count utilization over every standard
   cell but fill and decap, which agrees with the sign-off command's cell
   area.
+- The last-violation round sizes up weak drivers of far-end loads
+  (`2bb8fd3`), which cleared the final revision's slew misses of r16, and
+  trims the SRAM branch again on the extraction of the repaired database
+  (`c61c585`), which brought the base's SRAM clocks from 0.657 ns (r16) to
+  0.831 ns ahead of the register mean, inside the plan's 0.7 to 0.9 ns.
+- Where a repair round routes one SRAM clock net again, it routes all 14
+  again (`b9537b9`, DRT-1231 in r15).
 - Hand-off GDS and SPEF carry the build commit's time, so that a rebuild
   from one commit reproduces the manifest (`scripts/view_dates.py`). A
-  second build of both revisions' views of r16 from `a9f7eaa` matched every
-  line of the run's manifests, GDS and SPEF included.
-- Base revision on the 1.1 flow: `SIGNOFF PASS melrose_base: 28 passed`
-  in r16 (`make signoff` from a clean checkout of `a9f7eaa`) and
-  `SIGNOFF PASS melrose_base: 30 passed` from `signoff run --release` on
-  its closing database, own checks passed, utilization 51.2 %, power
-  60.4 mW (r15 on `94359d2` gave the same cells and figures).
-- The final revision's repair round, which stopped on DRT-1231 in r15,
-  routes to 0 violations with every SRAM clock net routed again
-  (`b9537b9`, r16).
-- Both revisions' closing databases of r16 against release 1.0's
+  second build of both revisions' views of r18 from another clean checkout
+  of `c61c585` matched every line of the run's manifests, GDS and SPEF
+  included.
+- Both revisions' closing databases of r18 against release 1.0's
   placement (built from `2d101ed`): same outline, core, 389 pins, 14
   macros with master, position and orientation, and 8 scan chains.
-- `make compare-release` builds release 1.0 from `2d101ed` through
-  placement and scan stitching and compares its outline, pins, macros and
-  chain count with a build's closing databases (passes on r13's).
-- Up to the routed database, r16 repeated r15 file for file at 6 threads.
-- CI: `.ci/run` passed 5 of 5 on a fresh clone of `42781d1` with an empty
-  HOME in 21.7 minutes (`NUM_CORES=2`, beside trial t16). Later commits
-  change documents and run records only.
+- Up to the routed database, r18 repeated r16 file for file at 6 threads.
+- CI: `.ci/run` passed 5 of 5 on a fresh clone of `c61c585` with an empty
+  HOME in 19.8 minutes (`NUM_CORES=2`, beside r18).
 
 Open:
 
-- Release 1.1 is not declared. The next step is one `make signoff` from a
-  clean checkout of a commit that holds `2bb8fd3`, then `signoff run
-  --release` on both closing databases.
-- The final revision fails sign-off's `electrical` check in r16 (6 pins of
-  one net at up to 1.055 ns against 1.0 ns at slow), and its setup slack
-  is +0.008 ns through the same net. The fix (`2bb8fd3`) has run only as
-  trial t16 on copies of r16's repaired databases, where `--release`
-  passed on both revisions (`runs/r16_release_run.rst`).
-- The base's SRAM branch ends 0.657 ns ahead of the register mean at
-  slow on r16's closing database (as on r15's), under the plan's 0.7 to
-  0.9 ns. The repair round had set it to 0.791 ns on the extraction
-  before its own rerouting. Sign-off's slack, which holds the SRAM read
-  and hold paths, passes.
-- The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) on
-  r16 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
-  1.0).
-- `runs/signoff.csv`, which the `record` check of `signoff run --release`
-  compares with, holds r16's figures for both revisions; the final's come
-  from a sign-off run that failed `electrical`.
+- The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) in
+  r18 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
+  1.0). Sign-off's slack, port skew and clock-pin slew pass.
 - The candidates that the accounting left untaken (transition margin,
   shared tie cells, downsizing off the critical paths) are listed with
   their figures in `runs/r14_area_recovery.rst`.
-- The flow's stock final report prints a static IR drop of 11 to 20 %
-  against the sign-off's 0.20 %, from OpenSTA's propagated default
+- The flow's stock final report prints a static IR drop of 10 to 20 %
+  against the sign-off's 0.15 to 0.22 %, from OpenSTA's propagated default
   activity (`runs/r13_ir_activity_probe.tcl`, examined in r13).
+- The repair round's own trim of the SRAM branch is measured before it
+  routes the SRAM clock nets again, so the last-violation round has to
+  correct it. A step at the branch root moves the offset by 0.16 to
+  0.25 ns, against a range 0.2 ns wide.
 
 ## Tools
 
@@ -165,7 +145,7 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   rounds, then runs the sign-off command on each closing database, writes
   and reads back the hand-off views, reports the clock trees and runs the
   own checks, and compares the revisions. It ends with `MAKE SIGNOFF
-  PASSED` or `MAKE SIGNOFF FAILED`, and takes three to four hours (228 minutes in r13, 184 in r16)
+  PASSED` or `MAKE SIGNOFF FAILED`, and takes three to four hours (228 minutes in r13, 174 in r18)
   on 6 threads a revision. `make integration-tables RUN=NAME` then writes
   the generated tables of `doc/integration.rst`.
 - `make compare-release` (`RELEASE_REF`, default `2d101ed`) builds that
