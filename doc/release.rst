@@ -52,7 +52,9 @@ typical is 60.4 mW on the base and 64.9 mW on the final, against 78.5 and
 85.5 mW in release 1.0. Setup slack at slow is +0.141 and +0.090 ns, hold
 slack at fast +0.028 and +0.031 ns.
 
-Commits after ``c61c585`` change documents and run records only.
+Commits after ``c61c585`` change documents and run records only, among
+them ``runs/signoff.csv`` with r18's recorded figures, against which
+``signoff run --release`` compares.
 
 Area by class
 ~~~~~~~~~~~~~
