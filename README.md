@@ -99,7 +99,8 @@ Closed:
   macros with master, position and orientation, and 8 scan chains.
 - Up to the routed database, r18 repeated r16 file for file at 6 threads.
 - CI: `.ci/run` passed 5 of 5 on a fresh clone of `c61c585` with an empty
-  HOME in 19.8 minutes (`NUM_CORES=2`, beside r18).
+  HOME in 19.8 minutes (`NUM_CORES=2`, beside r18), and again on a fresh
+  clone of `08b6f54` in 24.3 minutes (`NUM_CORES=4`).
 
 Open:
 
