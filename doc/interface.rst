@@ -312,8 +312,8 @@ write to a read-only register or any access that is not word-wide returns
    * - ``0x018``
      - ``ID``
      - RO
-     - base ``0x4D43_0100``, final ``0x4D43_0101``
-     - revision
+     - see below
+     - release and revision
 
 Fields:
 
@@ -328,8 +328,25 @@ Fields:
   settings write made so far.
 - ``RUNNING`` is 1 once the core has started fetching after its last reset.
   ``SEEDED`` is 1 once every generator of the expander holds its full seed.
-  Both are read through a synchroniser and lag the core by up to three
-  ``pclk`` cycles.
+  From release 1.2 it stays 0 after a refused boot seed (see Entropy link and
+  expander). Both are read through a synchroniser and lag the core by up to
+  three ``pclk`` cycles.
+- ``ID`` tells the release and the revision apart. Bit 0 is 1 in the final
+  revision, and bit 1 is 1 from release 1.2, which carries the boot seed
+  check.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - release
+       - base
+       - final
+     * - 1.0 and 1.1
+       - ``0x4D43_0100``
+       - ``0x4D43_0101``
+     * - 1.2
+       - ``0x4D43_0102``
+       - ``0x4D43_0103``
 
 The APB port holds every access that meets a ``presetn`` reset with wait
 states, which APB allows in the access phase (AMBA APB Protocol
@@ -392,10 +409,47 @@ of ``clk`` with ``ent_valid`` and ``ent_ready`` both high.
   zero, that generator keeps its old state and alarm 5 is raised.
 - If a word does not arrive within ``ENT_TIMEOUT`` cycles of the previous one
   (or of ``ent_ready`` rising), alarm 0 is raised once. At boot the core then
-  stays stopped until ``rst_n``. The expander goes on taking words, and
-  ``SEEDED`` may rise once the seed is complete, but the core does not start. During a
-  reseed the generators run on, the reseed goes on waiting, and the alarm is
-  raised again after each further timeout.
+  stays stopped until the next core reset. The expander goes on taking words,
+  and ``SEEDED`` may rise once the seed is complete, but the core does not
+  start. During a reseed the generators run on, the reseed goes on waiting,
+  and the alarm is raised again after each further timeout.
+
+A core reset here is ``rst_n`` low or a change of ``test_mode`` (see Resets
+and test mode).
+
+Boot seed check
+~~~~~~~~~~~~~~~
+
+From release 1.2, a generator whose four boot words are all zero is refused,
+as at a reseed, and the boot fails. Below, edge 0 is the rising ``clk`` edge
+at which the fourth word of the refused generator is taken.
+
+- The generator keeps its reset state, and ``alarm[5]`` is high for one cycle
+  from edge 2. ``ALARM[5]`` is set as for any alarm event.
+- ``ent_ready`` is low from edge 1 on. A word taken at edge 1 (the first word
+  of the next generator) is dropped, and no later word is asked for.
+- ``SEEDED`` stays 0, no reseed is started, and the core never fetches. A
+  start request has no effect, whether it was made before the refusal or
+  after it.
+- This holds until the next core reset. The boot after that reset is checked
+  afresh.
+- Words of the generators before the refused one are kept but never used.
+- A boot timeout before the refusal raises alarm 0 once, as without the
+  check, and the refusal then raises alarm 5 and stops the boot. After a
+  refusal no word is asked for, so no timeout and no alarm 0 follow.
+- ``presetn`` alone after a refusal clears ``ALARM``, and ``STATUS`` then
+  reads ``SYNCED`` only, as after a boot timeout. The refusal leaves no mark
+  in the APB registers, and the chip's alarm handler has had the event from
+  ``alarm[5]``.
+
+After a good boot nothing changes: reseeds, their zero check and the
+timeouts behave as above.
+
+Release 1.1 has no boot seed check, which is a known defect. There a
+generator offered four zero words at boot keeps its reset state and alarm 5
+is raised, but the boot goes on, ``SEEDED`` rises with the twelfth word, and
+the core starts with that generator running the same sequence on every boot,
+until the first reseed, or for ever with ``RESEED`` at 0.
 
 Countermeasures
 ---------------
@@ -604,7 +658,8 @@ sets the sticky bit in ``ALARM``.
    * - 4
      - instruction access fault or misaligned target
    * - 5
-     - reseed that would zero a generator
+     - seed words that would zero a generator, at a reseed or (from release
+       1.2) at boot
    * - 6
      - software alarm (write to ``malarm``)
    * - 7

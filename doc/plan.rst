@@ -295,6 +295,22 @@ refused, because Xorshift stays at zero from there. A word that does not arrive
 in time raises alarm 0. At boot the core then stays stopped, and later the
 generators run on from their old state.
 
+From release 1.2 (ECO 1) the boot seed is checked as a reseed is. A generator
+whose four boot words are all zero keeps its reset state, alarm 5 is raised
+for it, and the boot fails. A failed boot, by a refused seed or by a timeout,
+holds until the next core reset (``rst_n`` or a change of ``test_mode``), so
+no later word, reseed or start request starts the core, one armed before the
+failure included. ``SEEDED`` stays 0 after a refused boot seed. A good boot
+and everything after it are as in release 1.1. In release 1.1 the refused
+generator kept its reset state, ``SEEDED`` still rose with the last boot word,
+and the core started on a fixed sequence, which is the failing case of DR-8.
+
+The change needs no new register. Five existing registers take a new next
+state, all from ``boot_refused = apply & refuse & booting``: ``seeding``
+(``ent_ready``) clears, ``booting`` stays set so that no reseed and no start
+follows, ``boot_failed`` sets, and ``seeded`` holds. Bit 1 of ``ID`` reads 1,
+a bit that already comes from the read multiplexer.
+
 Memories
 --------
 
@@ -914,6 +930,52 @@ up to those crossings adds to ours, and its share is set in the integration
 notes (``doc/integration.rst``). We estimate the supply current at about 25 mA, and the
 measured figure comes from the activity of the workload run on the routed
 database.
+
+Late changes (ECO)
+------------------
+
+A change to a signed-off release is made on its closing databases, so that
+what was closed stays closed. ECO 1 (release 1.2) is the first, and the
+method below is kept for later ones.
+
+- The release's RTL, bench, constraints and flow scripts stay as they are,
+  and make still rebuilds its closing databases. The RTL, model and test
+  changes are patches under ``eco/NAME/``, applied by make to a copy in the
+  build folder (``build/NAME/source``), never to the checkout.
+- The patched copy is synthesized with the release's settings. Its netlist is
+  what equivalence proves the ECO against (``files.synth`` of the ECO level).
+- ``scripts/eco_cone.py`` compares the release's synthesis with the patched
+  one. Registers and macros cut the logic, both netlists are evaluated on
+  2\ :sup:`20` random vectors with matched register outputs, and every
+  register whose inputs differ is a changed register. The fan-in cones of the
+  changed registers bound the ECO: a cone-copying ECO adds at most the new
+  cones' cells, removes at most the old cones' cells and touches at most
+  their nets. These bounds become goals of the ECO level before the ECO runs.
+- The ECO stage (``flow/NAME.tcl``, flow variant ``NAME``) opens the routed
+  database with the sign-off extraction (``flow/eco_open.tcl``), finds the
+  changed registers by name and puts the smallest gates that give the new
+  next state in front of their ``D`` pins. Ports are taken at the output of
+  their input buffer. Each new cell starts on its load, and detailed
+  placement moves only the new cells to the nearest free site. No new net
+  takes the name of a cell, because the extraction would read its nodes
+  (``NET:N``) as pins of that cell.
+- The clock tree is not touched, and none of the release rounds' repairs,
+  tree trims, SRAM pin pads or branch stages run again. Timing is read at
+  the changed endpoints before and after, and repaired only on the new cells
+  and their nets.
+- ``flow/eco_close.tcl`` locks every start cell, legalizes, removes the
+  wires of every net whose pins changed, routes them (global and detailed
+  route), repairs antennas and fills. ``scripts/eco_nets.py`` then lists
+  the cells added, removed and moved and every net whose wires differ from
+  the start database's, including those that the router ripped up.
+- The DRC marker round, extraction and sign-off follow as in the release
+  flow. The ECO level has its own configuration and design file, the
+  release's locked limits, its ``[frozen]`` table (start database, and
+  ports, pins, pin order, outline, clock tree and placement kept) and the
+  goals above, with power held to the release's figure plus the new cells.
+- A new register, if one is needed, is a scan flop spliced into its domain's
+  chain, repaired for hold in shift, clocked from a leaf with spare fanout,
+  and listed under the frozen ``clock_tree`` item's ``except``.
 
 Open figures
 ------------

@@ -453,7 +453,16 @@ mutant on, so main has no coverage or mutant figure with this bench.
 Known misses
 ~~~~~~~~~~~~
 
-- None open. ``resets`` failed on the RTL of commit ``412b771`` on both
+- Release 1.1 carries the boot seed defect, fixed from release 1.2 (ECO 1).
+  A generator offered four zero words at boot keeps its reset state, but
+  ``SEEDED`` still rises and the core starts with that generator on a fixed
+  sequence, the failing case of DR-8. The bench of release 1.1 did not see
+  it: ``timing`` expects the core to run at full rate on zero boot words,
+  and the single alarm 5 event that ``entropy`` counts for its zeroing
+  reseed is in fact the boot refusal (zero words XORed into a running state
+  cannot zero it). The ECO's test patch (section ECO 1) changes both runs and
+  adds the boot seed cases.
+- No other miss open. ``resets`` failed on the RTL of commit ``412b771`` on both
   revisions, on DR-31, DR-32 and DR-33 (table above), and passes since the
   port changes of commit ``9203ac2``; the sign-off runs of r10 to r13 pass
   bench, coverage and mutants on both revisions.
@@ -463,10 +472,12 @@ Not covered
 
 - Metastability on the crossings. The settings and alarm buses are only
   sampled while stable by construction, but no simulation can show it.
-- Alarm 5 at boot. With all-zero seed words arriving right after ``rst_n`` no
-  alarm 5 pulse was seen, while a late all-zero seed does give one. The
-  specification states the rule only for a reseed, and the bench does not
-  check the boot case.
+- Alarm 5 at boot, in release 1.1. An earlier version of this note said that
+  no alarm 5 pulse is seen with all-zero boot words. That was wrong: in the
+  RTL of release 1.1 the refusal of a zero boot seed raises alarm 5, and the
+  ``entropy`` run's one alarm 5 event is that refusal. From release 1.2 the
+  rule is specified (interface, Boot seed check) and checked by the ECO
+  bench.
 - Subordinate wait states are exact only while the core is stopped. With the
   core running the bench cannot tell an uncontended transfer from one that
   met a core access, and checks the bounds.
