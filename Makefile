@@ -36,6 +36,8 @@ help:
 	@echo "     gds-REVISION | eco-REVISION | handoff-REVISION | clock-report-REVISION | signoff-REVISION | image-REVISION"
 	@echo "     check-handoff-REVISION | closing-REVISION | early-REVISION | handoff | check-handoff | compare-revisions"
 	@echo "     integration-tables | ci-place | signoff"
+	@echo "ECO 1: eco1-source | eco1-synth-REVISION | eco1-cone-REVISION | eco1-REVISION | eco1-drc-REVISION"
+	@echo "     signoff-REVISION_eco1 | closing-REVISION_eco1 | handoff-REVISION_eco1 | compare-revisions-eco1"
 	@echo "REVISION: $(REVISIONS)"
 
 # FLOW STAGES
@@ -90,9 +92,11 @@ $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 # database, scaled per corner as its timing check reads it. The Liberty
 # views are written one corner a session, without port drivers and loads
 # (MELROSE_VIEWS), and the SDC of each mode and corner from the full
-# constraints. The GDS and SPEF carry the time of the build's commit in
-# place of the time they were written, so that a rebuild from the same
-# commit reproduces the manifest.
+# constraints. The GDS and SPEF carry, in place of the time they were
+# written, the time of the last commit that changed the database's design
+# inputs (VIEW_INPUTS: RTL, constraints, flow scripts and design file, and
+# for an ECO level its patches and stage), so that a build from any commit
+# with the same inputs reproduces the manifest.
 HANDOFF_DIR ?= $(BUILD_DIR)/REVISION/handoff
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 handoff_corner_names = $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -100,6 +104,9 @@ HANDOFF_FILES = melrose.gds melrose.lef melrose.v melrose_lvs.v \
   $(foreach corner,$(handoff_corner_names),melrose_$(corner).lib melrose_$(corner).spef \
     melrose_func_$(corner).sdc melrose_shift_$(corner).sdc)
 handoff_dir = $(subst REVISION,$(1),$(HANDOFF_DIR))
+VIEW_INPUTS ?= rtl constraints flow designs/REVISION.json ':(exclude)flow/eco1.tcl'
+view_inputs = $(subst REVISION,$(1),$(VIEW_INPUTS))
+view_commit = git -C $(CURDIR) log -1 --format=$(2) -- $(call view_inputs,$(1))
 handoff_run = $(call orfs,$(1)) FLOW_VARIANT=$(VARIANT) LOG_DIR=$(call handoff_dir,$(1))/logs \
   REPORTS_DIR=$(call handoff_dir,$(1))/logs OBJECTS_DIR=$(call handoff_dir,$(1))/logs \
   HANDOFF_DIR=$(call handoff_dir,$(1)) run
@@ -118,7 +125,7 @@ $(addprefix handoff-,$(REVISIONS)): handoff-%:
 	  cp $(call handoff_dir,$*)/signoff_parasitics/parasitics/$${corner#*:}.spef \
 	    $(call handoff_dir,$*)/melrose_$${corner%:*}.spef || exit 1; \
 	done
-	$(PYTHON) scripts/view_dates.py --epoch $$(git -C $(CURDIR) log -1 --format=%ct) \
+	$(PYTHON) scripts/view_dates.py --epoch $$($(call view_commit,$*,%ct)) \
 	  $(call handoff_dir,$*)/melrose.gds $(call handoff_dir,$*)/melrose_*.spef
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,$*) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$${corner%:*} \
@@ -129,7 +136,7 @@ $(addprefix handoff-,$(REVISIONS)): handoff-%:
 	    VIEW_CORNER=$$corner VIEW_SDC=constraints/melrose_$${mode}.sdc MELROSE_SCAN_FREE=0 >/dev/null || exit 1; \
 	done; done
 	cd $(call handoff_dir,$*) && { \
-	  echo "# $* from $(call final,$*)/6_final.odb, commit $$(git -C $(CURDIR) describe --always --dirty)"; \
+	  echo "# $* from $(call final,$*)/6_final.odb, design inputs of $$($(call view_commit,$*,%h)), built at $$(git -C $(CURDIR) describe --always --dirty)"; \
 	  echo "# file size sha256"; \
 	  for file in $(HANDOFF_FILES); do \
 	    test -s $$file || { echo "missing view $$file" >&2; exit 1; }; \
@@ -142,6 +149,7 @@ $(addprefix handoff-,$(REVISIONS)): handoff-%:
 # SDC against the sign-off command's report on the same database, and the
 # Liberty views in a trial top against the flat block.
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+SIGNOFF_LEVEL_SUFFIX ?=
 .PHONY: check-handoff $(addprefix check-handoff-,$(REVISIONS))
 check-handoff: $(addprefix check-handoff-,$(REVISIONS))
 
@@ -150,7 +158,7 @@ $(addprefix check-handoff-,$(REVISIONS)): check-handoff-%:
 	  | sed -n 's/^SLOW_LIB_FILES: /slow /p; s/^TYP_LIB_FILES: /typ /p; s/^FAST_LIB_FILES: /fast /p' \
 	  >$(call handoff_dir,$*)/libraries.txt
 	$(PYTHON) scripts/check_handoff.py --handoff $(call handoff_dir,$*) --odb $(call final,$*)/6_final.odb \
-	  --libs $(call handoff_dir,$*)/libraries.txt --report $(SIGNOFF_DIR)/$*/report.json
+	  --libs $(call handoff_dir,$*)/libraries.txt --report $(SIGNOFF_DIR)/$*$(SIGNOFF_LEVEL_SUFFIX)/report.json
 
 # INTEGRATION TABLES
 # The pin table and the figures of doc/integration.rst, from the closing
@@ -225,36 +233,42 @@ $(addprefix eco-fix-,$(REVISIONS)): eco-fix-%:
 # The router's checker passes a few spacings that the sign-off deck does
 # not (one Metal2 M2.b on the final revision in r11b). drc-round-REVISION
 # runs the sign-off command's DRC and extraction on the last-violation
-# round's database (variant eco_fix). Where the deck passes, that database
-# is copied unchanged as the variant eco_drc; where it has markers, the
-# signal nets whose pins span a marker lose their wires and are routed
-# again (flow/drc_fix.tcl), and the result is the variant eco_drc. Any
-# other outcome of the DRC run (no report, no verdict) fails the target.
+# round's database (variant DRC_FROM, eco_fix). Where the deck passes, that
+# database is copied unchanged as the variant DRC_TO (eco_drc); where it has
+# markers, the signal nets whose pins span a marker lose their wires and are
+# routed again (flow/drc_fix.tcl), and the result is the variant DRC_TO.
+# Any other outcome of the DRC run (no report, no verdict) fails the target.
 # eco_drc is the closing database that sign-off, views and own checks read.
-drc_out = $(BUILD_DIR)/signoff_drc/$(1)
+# DRC_LEVEL names the sign-off configuration when it is not the revision's.
+DRC_FROM ?= eco_fix
+DRC_TO ?= eco_drc
+DRC_LEVEL ?=
+drc_level = $(or $(DRC_LEVEL),$(1))
+drc_out = $(BUILD_DIR)/signoff_drc/$(call drc_level,$(1))
+drc_variant = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(2)
 drc_status = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["drc"]["status"])'
 $(addprefix drc-round-,$(REVISIONS)): drc-round-%:
-	-signoff run signoff/$*.toml --only drc,parasitics -D build=$(BUILD_DIR) -D variant=eco_fix --out $(call drc_out,$*)
+	-signoff run signoff/$(call drc_level,$*).toml --only drc,parasitics -D build=$(BUILD_DIR) -D variant=$(DRC_FROM) --out $(call drc_out,$*)
 	status=$$($(drc_status) $(call drc_out,$*)/report.json) || exit 1; \
-	echo "sign-off DRC of eco_fix: $$status"; \
+	echo "sign-off DRC of $(DRC_FROM): $$status"; \
 	case $$status in \
-	  pass) rm -rf $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc && \
-	    cp -a $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc ;; \
+	  pass) rm -rf $(call drc_variant,$*,$(DRC_TO)) && \
+	    cp -a $(call drc_variant,$*,$(DRC_FROM)) $(call drc_variant,$*,$(DRC_TO)) ;; \
 	  fail) $(MAKE) --no-print-directory drc-fix-$* ;; \
 	  *) exit 1 ;; \
 	esac
 
 $(addprefix drc-fix-,$(REVISIONS)): drc-fix-%:
 	test -s $(call drc_out,$*)/parasitics/slow_1p08V_125C.spef && test -s $(call drc_out,$*)/parasitics/fast_1p32V_m40C.spef
-	$(PYTHON) scripts/drc_nets.py --odb $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.odb \
+	$(PYTHON) scripts/drc_nets.py --odb $(call drc_variant,$*,$(DRC_FROM))/6_final.odb \
 	  --out $(call drc_out,$*)/drc_nets.txt $(call drc_out,$*)/drc/*.lyrdb
-	rm -rf $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc
-	$(call orfs,$*) FLOW_VARIANT=eco_drc run RUN_SCRIPT=$(CURDIR)/flow/drc_fix.tcl RUN_LOG_NAME_STEM=6_0_drc_fix \
-	  ECO_DB=$(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.odb DRC_NETS=$(call drc_out,$*)/drc_nets.txt \
+	rm -rf $(call drc_variant,$*,$(DRC_TO))
+	$(call orfs,$*) FLOW_VARIANT=$(DRC_TO) run RUN_SCRIPT=$(CURDIR)/flow/drc_fix.tcl RUN_LOG_NAME_STEM=6_0_drc_fix \
+	  ECO_DB=$(call drc_variant,$*,$(DRC_FROM))/6_final.odb DRC_NETS=$(call drc_out,$*)/drc_nets.txt \
 	  ECO_SPEF_SLOW=$(call drc_out,$*)/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(call drc_out,$*)/parasitics/fast_1p32V_m40C.spef
-	cp $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc/6_1_fill.sdc $(call work_home,$*)/results/ihp-sg13g2/$*/eco_drc/6_final.sdc
-	$(call orfs,$*) FLOW_VARIANT=eco_drc do-6_report do-gds
+	cp $(call drc_variant,$*,$(DRC_TO))/6_1_fill.sdc $(call drc_variant,$*,$(DRC_TO))/6_final.sdc
+	$(call orfs,$*) FLOW_VARIANT=$(DRC_TO) do-6_report do-gds
 
 # SUPPLY FEED POINTS
 # Prints the [power] sources of the sign-off configuration for the current
@@ -271,8 +285,9 @@ $(addprefix power-sources-,$(REVISIONS)): power-sources-%:
 # signoff-REVISION judges the routed database as it stands. make signoff
 # builds both revisions side by side from synthesis. Once a revision is
 # repaired, its sign-off run, views, clock reports and own checks run side
-# by side, and the views are read back against the sign-off report. The
-# target fails if any step fails, after every step has run.
+# by side, and the views are read back against the sign-off report. ECO 1
+# then runs on both closing databases (mk/eco1.mk), with the same steps on
+# its levels. The target fails if any step fails, after every step has run.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_ARGS ?=
 $(addprefix signoff-,$(REVISIONS)): signoff-%:
@@ -300,8 +315,11 @@ disk-check:
 
 signoff: disk-check
 	status=0; \
+	$(MAKE) --no-print-directory eco1-source || status=1; \
 	$(MAKE) --no-print-directory -k -j2 $(addprefix closing-,$(REVISIONS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix closing-,$(ECO1_LEVELS)) || status=1; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
+	$(MAKE) --no-print-directory compare-revisions-eco1 || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "== $$script"; $$script || status=1; \
 	done; \
@@ -341,3 +359,4 @@ ci-place:
 # OWN CHECKS, TESTS AND CI
 include mk/own_checks.mk
 include mk/tests.mk
+include mk/eco1.mk
