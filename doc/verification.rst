@@ -66,7 +66,7 @@ alarms     events two cycles apart, each reset alone with alarms pending (DR-6),
            cleared only by its own offset, ``presetn`` 0 to 40 ``clk`` cycles
            after an alarm pulse with ``ALARM`` read back to back up to it
 entropy    entropy late and withheld at boot, a reseed that would zero a
-           generator (DR-8)
+           generator (DR-8); from ECO 1 the boot seed cases of section ECO 1
 traps      every trap cause, nested traps, ``malarm``, interrupts inside a run
            of increments, faults parked behind manager loads, CSR immediates
 crypto     every AES-32 and SHA-256 instruction, or illegal-instruction traps
@@ -449,6 +449,83 @@ On main the same command (``--out`` in the build folder) gives bench 15 of
 16 on both revisions, with ``resets`` failing. Coverage and mutants then
 stop with an error, because the command needs every run to pass with no
 mutant on, so main has no coverage or mutant figure with this bench.
+
+ECO 1: boot seed check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO levels (``melrose_base_eco1``, ``melrose_final_eco1``) run the bench
+of the patched copy in ``build/eco1/source``. The test patch
+(``eco/eco1/tests.patch``) changes three files of the copy and no case file.
+The bench has at most twelve runs, so the new cases are in ``entropy``.
+
+- Every run reads ``ID`` and expects ``0x4D43_0102`` (base) or
+  ``0x4D43_0103`` (final). A release 1.1 value fails with its own message.
+- The entropy source takes a mask of generators that get zero boot words,
+  and can send zero words only (a link stuck at zero).
+- ``entropy`` no longer boots on zero words. It checks that zero reseed
+  words XORed into a running generator raise no alarm 5, and it makes a real
+  zeroing reseed: the first reseed offers generator 1 its own state, at
+  offsets of -3 to 3 words in time, with the core running. Exactly one
+  offset must raise one alarm 5 while the core runs on (it hits at 0).
+- ``timing`` expected the core to run at full rate on zero boot words. That
+  boot is refused under the rule, so it must now stay stopped with one alarm
+  5, and the full-rate and random timing checks run on the good boot after
+  it. The purpose of the run is kept.
+
+Each refusal is checked at the edges of the specification (``ent_ready``
+low from edge 1, at most one more word taken, ``alarm[5]`` high from edge 2
+for one cycle), and while it holds the bench checks that ``ent_ready``
+stays low with no further word and no alarm 0 or 5, that no manager
+transfer starts, that code RAM reads take exactly the wait states of a
+stopped core, and that ``STATUS`` shows neither ``RUNNING`` nor ``SEEDED``
+whatever start request is made. The cases in ``entropy``:
+
+- zero boot words for generator 0, for generator 1 with ``RUN`` armed
+  before the refusal, and for generator 2
+- the link stuck at zero with ``RUN`` and ``RESEED`` armed at power-up, run
+  for 968 cycles (three reseed intervals), then ``rst_n`` and a good boot
+  (ECO1-1)
+- ``rst_n`` in mid-seed, and ``rst_n`` right after a refusal, each followed
+  by a good boot
+- a boot timeout, then zero words (one alarm 0, one alarm 5, ``SEEDED`` 0),
+  and a refusal followed by a link that would time out (no alarm 0)
+- a change of ``test_mode`` after a refusal, then a good boot in each mode
+- ``presetn`` alone about 24.75 ``clk`` cycles after the alarm edge, after
+  which ``ALARM`` reads 0, ``STATUS`` reads ``0x1`` and ``RUN`` still does
+  not start the core (ECO1-5)
+
+On release 1.1's RTL with only the test patch applied, all twelve runs fail
+on both revisions, ten through the ``ID`` value alone. ``entropy`` and
+``timing`` fail in the cases of the defect, for example::
+
+  generator 0 seeded with zero words: STATUS 00000007 after a refused boot seed
+  generator 0 seeded with zero words: 3 manager transfers after a refused boot seed
+  link stuck at zero: alarm 5 high for 3 cycles, one event expected
+  zero words after a boot timeout: STATUS 00000005 after a refused boot seed
+  timeout after a refusal: alarm 0 raised after a refused boot seed
+  STATUS reads 00000005 after presetn alone following a refusal, SYNCED only expected
+  zero seed words: STATUS 00000007 and 13 IPC samples, the core must stay stopped
+
+The full list is in ``runs/r19_eco1_tests_on_1.1.txt``. The ``test_mode``
+change, the ``rst_n`` cases and the zeroing reseed also pass on release 1.1,
+because they check reset and reseed behaviour that the ECO keeps. The
+generator 2 refusal passes the edge checks on release 1.1 too, since
+``ent_ready`` falls after the twelfth word anyway, and fails there later on
+``STATUS`` and the manager transfers.
+
+With all three patches the bench passes 16 of 16 on both ECO levels (bench
+figures unchanged), coverage passes (99.94 % of lines and 99.84 % of
+branches on the base), and mutants catch 29 of 30 (18 of 20 in control
+logic) on both, with the survivors of section Survivors (17, 95 and 100).
+``entropy`` passed on ten seeds and ``timing`` on three more. The model
+(``eco/eco1/model.patch``) gets ``boot_outcome``, which gives the seeded
+state, the alarms and the start for a list of boot words and a timeout, and
+its self test covers a good boot, zero words for each generator, a link
+stuck at zero, a timeout alone and a timeout followed by zero words.
+
+Not covered by the ECO bench: a refusal inside the clear window of a
+``test_mode`` change. No fetch is shown through the wait states, the
+manager port and ``RUNNING``, not by a probe inside the core.
 
 Known misses
 ~~~~~~~~~~~~
