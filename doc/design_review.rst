@@ -10,6 +10,9 @@ changes to the RTL were reviewed in the same way (DR-19 to DR-21 and DR-30
 to DR-34). DR-31 to DR-33 are faults of the ports in reset that the review
 of those changes found outside them. The clock tree of release 1.1 (plan,
 Clock tree cells) was reviewed in the same way, which gave DR-35 to DR-38.
+DR-39 is the boot seed defect of release 1.1, which leaves DR-8's failing
+case open for a zero boot seed. Its fix, ECO 1 (plan, Expander and Late
+changes), was reviewed in the same way, which gave ECO1-1 to ECO1-5.
 
 Every row names the bench run or the flow or sign-off run that shows the fix.
 Bench runs are named by their ``+test`` argument.
@@ -345,6 +348,68 @@ Bench runs are named by their ``+test`` argument.
        (``scan_en`` free in the flow's constraints) and that those delay
        cells count in the size.
      - sign-off ``slack`` of run r14 (hold in ``shift`` at fast)
+   * - DR-39
+     - Four zero boot words for one generator. The generator refuses them
+       and keeps its reset state, but ``SEEDED`` rises with the twelfth word
+       and the core starts, so that generator repeats the same sequence on
+       every boot, until the first reseed or for ever with ``RESEED`` at 0.
+       Release 1.1 has this defect, and its ``timing`` run expects it.
+     - serious
+     - ECO 1 (release 1.2): a zero boot seed is refused, raises alarm 5 and
+       fails the boot until the next core reset. ``SEEDED`` stays 0.
+     - bench runs ``entropy`` and ``timing`` of the ECO levels (failing on
+       release 1.1's RTL, ``runs/r19_eco1_tests_on_1.1.txt``), sign-off of
+       ``melrose_base_eco1`` and ``melrose_final_eco1`` in run r19
+   * - ECO1-1
+     - ``RUN`` written at power-up, the link stuck at zero and all three boot
+       seeds refused. If the boot ended at generator 2's apply anyway, the
+       reseed timer would run, the first reseed's zero words would be
+       accepted, ``SEEDED`` would rise and the armed start would start the
+       core on the fixed states.
+     - serious
+     - A failed boot holds until the next core reset. No later word, reseed
+       or start request starts the core, one armed before the failure
+       included, and ``SEEDED`` reads 0.
+     - bench run ``entropy`` of the ECO levels (link stuck at zero, ``RUN``
+       and ``RESEED`` armed, three reseed intervals, then ``rst_n`` and a
+       good boot)
+   * - ECO1-2
+     - A new register taken from the synthesis before scan would be a plain
+       flop in no chain, unseen by equivalence and the chain flush, and a new
+       sink on a frozen tree whose leaves are at the fanout limit.
+     - serious
+     - The rule needs no new register (alarm 5 for each refused generator).
+       A new register would be a scan flop spliced into its domain's chain
+       and listed under the frozen ``clock_tree`` item's ``except``.
+     - ``scripts/eco_cone.py`` (no register added or removed), scan shift
+       simulation on the ECO databases and the frozen check of run r19
+   * - ECO1-3
+     - Rerunning the release rounds on the ECO database would trim the
+       tree, pad the SRAM pins, change the SRAM branch root and move resized
+       cells, failing the frozen ``placement`` and ``clock_tree`` items.
+     - serious
+     - The ECO stage (``flow/eco1.tcl``) runs none of them, leaves the tree
+       as it is, and reroutes only the changed nets and those the router
+       rips up, all counted.
+     - sign-off of the ECO levels in run r19 (``frozen``, goals
+       ``cells_moved`` at 0 and ``nets_rerouted``)
+   * - ECO1-4
+     - Under the rule ``entropy`` waits for a ``SEEDED`` that never rises,
+       its alarm 5 event is the boot refusal, and every run fails on the new
+       ``ID``.
+     - serious
+     - The test patch changes ``entropy``, ``timing`` and the ``ID`` check,
+       and the verification notes are corrected.
+     - ECO bench failing on release 1.1's RTL and passing on the patched RTL
+       and in the gate simulation of the ECO levels (run r19)
+   * - ECO1-5
+     - ``presetn`` alone 24 or more ``clk`` cycles after a refusal clears
+       ``ALARM[5]``, and software then sees ``SYNCED`` only.
+     - serious
+     - No new status bit. The specification states the outcome, and the
+       alarm port has given the event to the chip.
+     - bench run ``entropy`` of the ECO levels (``presetn`` alone about 24.75
+       cycles after the alarm edge)
 
 The review also worked the following through and found them sound: one
 instruction per cycle on straight-line code, the 5-cycle taken branch and the

@@ -97,10 +97,16 @@ proc gate_next_state {register name master old_pin output pins} {
 }
 
 # BOOT REFUSAL
-# boot_refused = apply & refuse & booting, used here as its inverse.
-set refused_n [new_net eco1_boot_refused_n]
+# boot_refused = apply & refuse & booting, used here as its inverse. Its four
+# loads lie up to 500 um apart, which the only size of nand3b drives at
+# 1.18 ns of slew at slow (limit 1 ns, r19's first sign-off of the final
+# revision), so a buffer drives them.
+set refused_local_n [new_net eco1_boot_refused_local_n]
 add_gate eco1_boot_refused sg13g2_nand3b_1 [$booting_n getLocation] [dict create \
-  A_N [pin_net $booting_n Q] B [pin_net $apply Q] C [pin_net $refuse Q] Y $refused_n]
+  A_N [pin_net $booting_n Q] B [pin_net $apply Q] C [pin_net $refuse Q] Y $refused_local_n]
+set refused_n [new_net eco1_boot_refused_n]
+add_gate eco1_boot_refused_buffer sg13g2_buf_4 [$booting_n getLocation] [dict create \
+  A $refused_local_n X $refused_n]
 
 # A refused boot seed clears seeding, keeps booting, fails the boot and
 # leaves seeded as it is.

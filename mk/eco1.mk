@@ -121,3 +121,11 @@ $(addprefix closing-,$(ECO1_LEVELS)): closing-%_eco1:
 	$(MAKE) --no-print-directory -k -j6 $(call eco1_checks_of,$*) || status=1; \
 	$(MAKE) --no-print-directory check-handoff-$*_eco1 || status=1; \
 	exit $$status
+
+# LAYOUT PICTURES
+# The ECO's cells highlighted on its closing database, around the expander
+# gates (rng) and the ID gates (id).
+$(addprefix eco1-image-,$(REVISIONS)): eco1-image-%:
+	mkdir -p $(BUILD_DIR)/flow
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(call eco1_variant,$*,eco1_drc)/6_final.odb \
+	  IMAGE_FILE=$(BUILD_DIR)/flow/$*_eco1_GROUP.png openroad -gui -no_splash -exit flow/eco1_image.tcl
