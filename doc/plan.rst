@@ -955,7 +955,10 @@ method below is kept for later ones.
   database with the sign-off extraction (``flow/eco_open.tcl``), finds the
   changed registers by name and puts the smallest gates that give the new
   next state in front of their ``D`` pins. Ports are taken at the output of
-  their input buffer. Each new cell starts on its load, and detailed
+  their input buffer, or through a buffer of their own where the input
+  buffer already drives the fanout limit of 8. A net with loads far apart
+  is driven by a buffer, since a long net from a size-1 gate breaks the
+  slew limit (1.18 ns against 1 ns at slow in r19). Each new cell starts on its load, and detailed
   placement moves only the new cells to the nearest free site. No new net
   takes the name of a cell, because the extraction would read its nodes
   (``NET:N``) as pins of that cell.

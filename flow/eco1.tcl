@@ -19,9 +19,12 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# Where the input buffer already drives the Liberty fanout limit of 8, a
+# buffer of its own is put on the port (base revision, apb_paddr[4]).
 proc port_net {port} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
   set buffers {}
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+  foreach iterm [$port_net getITerms] {
     if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       lappend buffers [$iterm getInst]
     }
@@ -29,7 +32,15 @@ proc port_net {port} {
   if {[llength $buffers] != 1} {
     error "port $port drives [llength $buffers] input buffers"
   }
-  return [pin_net [lindex $buffers 0] X]
+  set buffer [lindex $buffers 0]
+  set net [pin_net $buffer X]
+  if {[llength [$net getITerms]] - 1 < 8} {
+    return $net
+  }
+  set name eco1_[string map {[ _ ] {}} $port]_input
+  set tap [new_net $name]
+  add_gate ${name}_buffer sg13g2_buf_1 [$buffer getLocation] [dict create A $port_net X $tap]
+  return $tap
 }
 
 set seeding [find_register {u_rng.ent_ready$_DFF_PN0_}]
