@@ -104,7 +104,7 @@ HANDOFF_FILES = melrose.gds melrose.lef melrose.v melrose_lvs.v \
   $(foreach corner,$(handoff_corner_names),melrose_$(corner).lib melrose_$(corner).spef \
     melrose_func_$(corner).sdc melrose_shift_$(corner).sdc)
 handoff_dir = $(subst REVISION,$(1),$(HANDOFF_DIR))
-VIEW_INPUTS ?= rtl constraints flow designs/REVISION.json ':(exclude)flow/eco1.tcl'
+VIEW_INPUTS ?= rtl constraints flow designs/REVISION.json ':(exclude)flow/eco1*'
 view_inputs = $(subst REVISION,$(1),$(VIEW_INPUTS))
 view_commit = git -C $(CURDIR) log -1 --format=$(2) -- $(call view_inputs,$(1))
 handoff_run = $(call orfs,$(1)) FLOW_VARIANT=$(VARIANT) LOG_DIR=$(call handoff_dir,$(1))/logs \
