@@ -1,6 +1,122 @@
 Melrose-CPU release notes
 =========================
 
+Release 1.2 (in progress, not signed off)
+-----------------------------------------
+
+Release 1.2 is ECO 1, the boot seed check, made on release 1.1's closing
+databases of both revisions (plan, Expander and Late changes; interface,
+Boot seed check). Release 1.1 carries the defect: a generator offered four
+zero boot words keeps its reset state, ``SEEDED`` still rises and the core
+starts with that generator on a fixed sequence (review row DR-39 against
+DR-8).
+
+- ``eco/eco1/`` holds the RTL, test and model patches, which make applies
+  to a copy in ``build/eco1/source``. Release 1.1's RTL, bench, constraints
+  and flow scripts are unchanged, and ``make`` still rebuilds its closing
+  databases.
+- ``flow/eco1.tcl`` adds 14 gates on the final revision and 15 on the base
+  in front of the five registers whose next state changes, moves no start
+  cell and leaves the clock tree as it is.
+- Levels ``melrose_base_eco1`` and ``melrose_final_eco1`` judge the result,
+  with the revisions' locked limits, a ``[frozen]`` table on release 1.1's
+  closing database and the ECO's own goals.
+- ``ID`` reads ``0x4D43_0102`` (base) and ``0x4D43_0103`` (final).
+
+Release 1.2 is not declared. Run r19 (``runs/r19_eco1.rst``) made the ECO
+on r18's closing databases with the committed targets and signed off both
+ECO levels, but the release run, ``make signoff`` from a clean checkout as
+one command, which rebuilds release 1.1's databases and applies ECO 1 to
+both, has not been made.
+
+Run r19 on r18's closing databases::
+
+  SIGNOFF PASS melrose_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and ``signoff run --release`` on the ECO databases (``eco1_drc``), with the
+lock compared and r19's recorded figures in ``runs/signoff.csv``::
+
+  (melrose_base_eco1: running at this commit)
+  SIGNOFF PASS melrose_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup and hold slack are those of release 1.1 (+0.141 and +0.028 ns on the
+base, +0.090 and +0.031 ns on the final), since no new cell lies on a
+critical path. The base fills 51.3 % (811,685 um2) and the final 55.1 %
+(872,053 um2). Power over the workload is 60.385 and 64.880 mW against
+60.383 and 64.880 mW in release 1.1. The frozen check finds no change of
+ports, pins, pin order, outline, clock tree or placement, and the ECO adds
+15 cells and one diode on the base and 14 cells on the final, removes
+none, and routes 50 nets again on each, within the bounds taken from the
+resynthesis (``runs/r19_eco1.rst``).
+
+Views of ECO 1
+~~~~~~~~~~~~~~
+
+The views that ``make handoff-REV_eco1`` wrote from r19's ECO databases,
+and that ``make check-handoff-REV_eco1`` read back (``HAND-OFF CHECK
+PASSED`` on both). Their GDS and SPEF are dated by ``a2db1c3``, the last
+commit of the ECO levels' design inputs, so a build from any commit with
+the same inputs should reproduce them. No rebuild has been compared yet.
+
+Base revision (manifest line: ``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             65189364  003a7146155cdee889038d2c0fc27535d1633a20e71d0f908bc672f8707558da
+melrose.lef             125131    d051c1b4437ab51e49d426f1188394470e3c1a5095226d128409b934911aaa92
+melrose.v               5835720   dadc74467abdb4fb4caebbe08bb221d505546422aae894a3df0e232561e6294b
+melrose_lvs.v           7261498   11cfbbf1a5437246163d029293752c4f8080746715a2c3df5bdaad7e3bad1f15
+melrose_slow.lib        262935    fd37e95f6f2656cae67466810d2b9c85226caa7d9ba363e44ca6f8493cbe5a58
+melrose_slow.spef       55358056  b2d5c5abf4240b175364d26bf3c9a6c6dd99756ba8332d239223e182a1b04cca
+melrose_func_slow.sdc   162258    ab05fb577b246ef0daaecb5e210a1f55c7920584544ae7c42465d2ddae1ec202
+melrose_shift_slow.sdc  162887    5eebe9810358f16a2bbab4bcaa1f7c0eaf0047de10087c13b809a23b42bdcc60
+melrose_typ.lib         262949    68b27bdb9b028dc2459960f5824ccf832784c8bf75111ce1fe3a200279300178
+melrose_typ.spef        55358053  1cd203153f61a26be2b838c985f5ce0c7ceeca755a7a5d9acc03e0f9978f3313
+melrose_func_typ.sdc    165858    9782084ab621771e07411b9f25c59e072660ce0d236c60fe6c0854fdc2f47af3
+melrose_shift_typ.sdc   166499    34a269344ea27a3abc0e97eb57e5bc118103acc31faeb4a9b705e1e2ed582d92
+melrose_fast.lib        262968    d67f018292b210cf552ea9fbf699186c960b91e0bf6afe85fc4c549c2146e180
+melrose_fast.spef       55358056  492a38d4b50046f553bf9523e10950adb6a909811a4fdb377a6dbc7a17d6b1f4
+melrose_func_fast.sdc   158824    696d60a431d9742bacdc9071eb34b8f6f539f97ffdea8c05486fbef319fe6070
+melrose_shift_fast.sdc  159447    db2e309d0c5a741fb8ab6df8a514f1fef4ab4ee3df071c44b51b43b7a1c575e6
+======================  ========  ================================================================
+
+Final revision (manifest line: ``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             69453862  118c4b0b23825f6f1f2e0d2b746fedae7074853b39673cacf22eb5aafcfb9818
+melrose.lef             123181    fc5ece1279f6cd2a1cb609b1e4e4e05383652d0e03b143c5910ce9725691324c
+melrose.v               6333829   4b630ed0b7297ea791087488d8620f0bfce00f35257fbddc5833d93006e264ce
+melrose_lvs.v           7912097   6f11a4090f5165c6cadbdc4d4a9eb9c8a0bedd8e7d2c5210830ca6bbd11db50c
+melrose_slow.lib        262948    8fb017e2eacfcd505f0045c677a70121117931261c481be06f8d3dcd883cf9aa
+melrose_slow.spef       60221970  7cbb2b1fa940f291c7517576dff74c41ba6d7e7acb3b5692342fe66a3679d6e9
+melrose_func_slow.sdc   158058    4d35eccc395f866786c25f711ff374e727b6986b998027ed26aaa508d88c4835
+melrose_shift_slow.sdc  158673    2fe2ff16598edf68715d20ff08b631c4d5684b0d01ff2576b772b6dd5aea1760
+melrose_typ.lib         262956    1fab795090dc6a0751838ad40ea36e6e1c657cc1a376d80f0c57e1dffe668afc
+melrose_typ.spef        60221967  1a8bdb323f9487cbe2a8a8e735e76fc71eccc049628dade1243cdfbabb26d1a9
+melrose_func_typ.sdc    163024    98404476ca6b53f3101585fea71a4028bb7b4257737e57725d8425e1961c2a70
+melrose_shift_typ.sdc   163661    d5c00943ee1927369c414b51bde750b793a597b73fb65bdc6ef52c10baadb65c
+melrose_fast.lib        262969    9c9a003e98162e4427dde6504627a3d83d88bd03940e25e3ebdd75a0ed44bd65
+melrose_fast.spef       60221970  c7ce8f02091d4a9774e25c8c9064d065f7ccd15c47ebff041d650b9b29da2f89
+melrose_func_fast.sdc   163356    e02b30a8749c1cc752ca44267a0d5ff2de7fb9f12b60f17dc0c2f9d03685562a
+melrose_shift_fast.sdc  164005    f8f78ed4472700422e711a905fd5fd252b0b259e550e0e18d2ecab6dfb7ff7e3
+======================  ========  ================================================================
+
+View dates
+~~~~~~~~~~
+
+The GDS and SPEF views carry, in place of the time they were written, the
+time of the last commit that changed the database's design inputs (RTL,
+constraints, flow scripts and design file, and for an ECO level also its
+patches and design file). For release 1.1's databases that commit is
+``c61c585``, so a build of release 1.1's views from any later commit with
+the same inputs reproduces the manifests of release 1.1 below. Release 1.1
+itself dated the views by the build commit, so from its own checkout the
+manifests reproduce from ``c61c585`` only.
+
 Release 1.1
 -----------
 

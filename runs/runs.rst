@@ -647,3 +647,27 @@ that the run did not reach.
      - 52,566
      - 871,906 um2, 55.1 %
      - ``r18_release_run.rst``
+   * - r19
+     - base
+     - a2db1c3 (ECO targets on r18's closing database)
+     - ECO 1: patched synthesis, bounds from the cones (282 / 272 / 771), ECO stage (15 gates and one diode, 50 nets routed again, no cell moved), DRC marker round (clean), sign-off of ``melrose_base_eco1``: SIGNOFF PASS (30 passed); ``--release``: running at this commit
+     - +0.141
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 47,497
+     - 811,685 um2, 51.3 %
+     - ``r19_eco1.rst``
+   * - r19
+     - final
+     - 2f36ece (ECO targets on r18's closing database; a2db1c3 changes the stage for the base only)
+     - ECO 1: patched synthesis, bounds from the cones (291 / 281 / 789), ECO stage (14 gates, 50 nets routed again, no cell moved), DRC marker round (clean), sign-off of ``melrose_final_eco1``: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS (31 passed)
+     - +0.090
+     - 0
+     - +0.031
+     - -
+     - 0
+     - 52,580
+     - 872,053 um2, 55.1 %
+     - ``r19_eco1.rst``

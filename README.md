@@ -10,57 +10,71 @@ instructions.
 
 Release 1.1 (commit `c61c585`, run r18) is the signed-off state of both
 revisions: `SIGNOFF PASS` from one `make signoff` on a clean checkout, and
-`signoff run --release` passing on both closing databases. It takes cell
-area out of both revisions in the frozen outline of release 1.0, so that
-utilization is within its band on both (51.2 % and 55.1 % against 52 % and
-56 % +- 2), and power over the workload falls from 78.5 to 60.4 mW on the
-base and from 85.5 to 64.9 mW on the final revision. The RTL, the
-testbench, the constraints, the floorplan, the pins and the macros are
-those of release 1.0 (commit `2d101ed`, run r13), which still builds from
-its commit. Release notes: `doc/release.rst`.
+`signoff run --release` passing on both closing databases. Release 1.1
+carries one known defect, the boot seed defect: a generator offered four
+zero seed words at boot keeps its reset state, `SEEDED` still rises, and
+the core starts with that generator on the same sequence on every boot
+(review row DR-39 against DR-8). Release notes: `doc/release.rst`.
+
+Release 1.2 is ECO 1, the fix of that defect as a late change on release
+1.1's closing databases (`eco/eco1/`, `flow/eco1.tcl`, levels
+`melrose_base_eco1` and `melrose_final_eco1`). Run r19 made it on r18's
+closing databases with the committed targets and signed off both ECO
+levels. Release 1.2 is not declared: its release run, `make signoff` from
+a clean checkout as one command, has not been made.
 
 | base, r18 | final, r18 |
 |---|---|
 | ![base revision, r18](runs/img/r18_base_routed.png) | ![final revision, r18](runs/img/r18_final_routed.png) |
 
+| ECO 1 cells, base (r19) | ECO 1 cells, final (r19) |
+|---|---|
+| ![base, ID gates](runs/img/r19_base_eco1_id.png) | ![final, ID gates](runs/img/r19_final_eco1_id.png) |
+
 ## Targets and results
 
-Release 1.0's figures come from r13 (`make signoff` on a clean checkout of
-`2d101ed`), release 1.1's from r18 (the same command on a clean checkout of
-`c61c585`) and the `--release` runs on r18's closing databases.
+Release 1.1's figures come from r18 (`make signoff` on a clean checkout of
+`c61c585`) and the `--release` runs on r18's closing databases. ECO 1's
+figures come from r19: the ECO targets on r18's closing databases (the
+stage of `a2db1c3` on the base; on the final revision that of `2f36ece`,
+which `a2db1c3` changes only for the base), sign-off of each ECO level with `--record`, and
+`signoff run --release` with the lock compared. Release 1.0's figures
+(r13) are in `doc/release.rst`.
 
-| target | specification | base 1.0 (r13) | final 1.0 (r13) | base 1.1 (r18) | final 1.1 (r18) |
+| target | specification | base 1.1 (r18) | final 1.1 (r18) | base ECO 1 (r19) | final ECO 1 (r19) |
 |---|---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.080 ns | +0.085 ns | +0.141 ns | +0.090 ns |
-| hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.030 ns | +0.025 ns | +0.028 ns | +0.031 ns |
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.141 ns | +0.090 ns | +0.141 ns | +0.090 ns |
+| hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.028 ns | +0.031 ns | +0.028 ns | +0.031 ns |
 | transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | none over |
 | clock checks (pin slew, port skew) | pass | pass | pass | pass | pass |
-| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 (bench `workload`) |
-| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) | 5 (bench `latency`) |
-| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) | 3 (bench `latency`) |
-| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 56.2 % (889,918 um2) | 59.7 % (946,095 um2) | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) |
-| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.804 ns | 0.845 ns | 0.831 ns | 0.814 ns |
-| clk register spread, slow (plan budget) | <= 0.30 ns | 0.643 ns, open | 0.866 ns, open | 0.355 ns, open | 0.627 ns, open |
-| static IR drop per rail | <= 3 % | 0.20 % | 0.19 % | 0.15 % | 0.22 % |
-| power over the workload, typical | not above 1.0 | 78.5 mW (clock 40.6) | 85.5 mW (clock 46.4) | 60.4 mW (clock 22.7) | 64.9 mW (clock 26.0) |
-| DRC, LVS | clean | clean | clean | clean | clean |
+| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 | 1000 |
+| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 | 5 |
+| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 | 3 |
+| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) |
+| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | not measured | not measured |
+| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | not measured | not measured |
+| static IR drop per rail | <= 3 % | 0.15 % | 0.22 % | 0.15 % | 0.22 % |
+| power over the workload, typical | not above 1.1 plus the new cells | 60.4 mW | 64.9 mW | 60.385 mW (at most 60.39) | 64.88 mW (at most 64.89) |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean |
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 |
 | line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | 99.94 % / 99.85 % |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) | PASS (28 passed) |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) | PASS (30 passed) |
+| cells added / removed / moved, nets routed again (ECO goals) | within the resynthesis bounds, moved 0 | - | - | 15 / 0 / 0, 50 (bounds 282 / 272 / 0, 771) | 14 / 0 / 0, 50 (bounds 291 / 281 / 0, 789) |
+| `ID` | new value from 1.2 | 0x4D43_0100 | 0x4D43_0101 | 0x4D43_0102 | 0x4D43_0103 |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (30 passed) | PASS (30 passed) |
+| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | running at this commit | PASS (31 passed) |
 
-Release 1.0's utilization is given here as release 1.1 counts it, with
-tie cells and antenna diodes. Release 1.0's layout check left out the
-diodes and printed 55.6 % and 59.1 %. Utilization and cell area are the
-layout check's. The two rows marked plan are budgets of the plan
-(sections Clocks and Budgets), which the sign-off command does not judge.
-Clock power is that of the cells in the sign-off power check's clock
-group. Run record: `runs/r18_release_run.rst`.
+Utilization and cell area are the layout check's. The two rows marked plan
+are budgets of the plan (sections Clocks and Budgets), which the sign-off
+command does not judge; the ECO leaves the clock tree as it is (frozen
+item `clock_tree` passes) and r19 did not run the clock reports. Power is
+the sign-off power check's over the workload. Run records:
+`runs/r18_release_run.rst`, `runs/r19_eco1.rst`.
 
 ## Status
 
-The figures here come from commit `c61c585` (r18) unless another run is
-named. Later commits change documents and run records only.
+Release 1.1's figures come from commit `c61c585` (r18), ECO 1's from
+r19 on r18's closing databases (flow of `a2db1c3`). Later commits change
+documents, run records and `runs/signoff.csv` only.
 
 Closed:
 
@@ -69,41 +83,39 @@ Closed:
   revisions at `SIGNOFF PASS` (28 passed), own checks, hand-off read-back
   and revision comparison passed. `signoff run --release` on both closing
   databases, with the lock compared: `SIGNOFF PASS` (30 passed) on both.
+- ECO 1 on both revisions (r19): the RTL, test and model patches, the ECO
+  stage and its levels. On the final revision `SIGNOFF PASS` (30 passed,
+  with `--record`) and `signoff run --release` `SIGNOFF PASS` (31 passed,
+  lock compared), scan shift, four-state reset (patched RTL), layout and
+  strict antenna checks, hand-off views read back; the same on the base
+  revision (release run below). The revision comparison passes between the
+  two ECO databases and each against its release 1.1 database.
+- ECO 1's test patch fails on release 1.1's RTL in the cases of the defect
+  (`runs/r19_eco1_tests_on_1.1.txt`) and passes on the patched RTL, in the
+  gate simulation and with coverage and mutants at the revisions' bars.
 - Utilization within its band on both revisions (51.2 % and 55.1 %), power
   not above release 1.0's (60.4 against 78.5 mW, 64.9 against 85.5 mW).
-- Area accounting of release 1.0 and 1.1 by class and inserting step, with
-  the clock network's power by class (`scripts/area_accounting.py`,
-  `runs/r14_area_recovery.rst`, tables in `doc/release.rst`).
-- The clock tree is built from `sg13g2_buf_8`, every clock gate drives
-  one `sg13g2_buf_4` leaf buffer, and the free-register root is trimmed
-  after the tree (plan, Clock tree cells; review rows DR-35 to DR-38).
-- Both revisions place at 0.55. At 0.60 the base's repair after global
-  route stopped on a router fault (GRT-0183, r14).
-- The layout check and the plan count utilization over every standard
-  cell but fill and decap, which agrees with the sign-off command's cell
-  area.
-- The last-violation round sizes up weak drivers of far-end loads
-  (`2bb8fd3`), which cleared the final revision's slew misses of r16, and
-  trims the SRAM branch again on the extraction of the repaired database
-  (`c61c585`), which brought the base's SRAM clocks from 0.657 ns (r16) to
-  0.831 ns ahead of the register mean, inside the plan's 0.7 to 0.9 ns.
-- Where a repair round routes one SRAM clock net again, it routes all 14
-  again (`b9537b9`, DRT-1231 in r15).
-- Hand-off GDS and SPEF carry the build commit's time, so that a rebuild
-  from one commit reproduces the manifest (`scripts/view_dates.py`). A
-  second build of both revisions' views of r18 from another clean checkout
-  of `c61c585` matched every line of the run's manifests, GDS and SPEF
-  included.
-- Both revisions' closing databases of r18 against release 1.0's
-  placement (built from `2d101ed`): same outline, core, 389 pins, 14
-  macros with master, position and orientation, and 8 scan chains.
-- Up to the routed database, r18 repeated r16 file for file at 6 threads.
-- CI: `.ci/run` passed 5 of 5 on a fresh clone of `c61c585` with an empty
-  HOME in 19.8 minutes (`NUM_CORES=2`, beside r18), and again on a fresh
-  clone of `08b6f54` in 24.3 minutes (`NUM_CORES=4`).
+- Area accounting of release 1.0 and 1.1 by class and inserting step
+  (`scripts/area_accounting.py`, `runs/r14_area_recovery.rst`, tables in
+  `doc/release.rst`).
+- Hand-off GDS and SPEF carry the time of the last commit that changed
+  their design inputs, so that a build from any commit with the same
+  inputs reproduces the manifest (release 1.1's views date by `c61c585`).
+- CI: `.ci/run` passed 9 of 9 on a fresh clone of `653b0ce` with an empty
+  HOME in 24.5 minutes (`NUM_CORES=6`, beside the r19 runs), with the ECO
+  levels' `lock,design,bench` and `--early` on the patched copy's
+  synthesized netlist.
 
 Open:
 
+- Release 1.2 is not declared. `make signoff` from a clean checkout, which
+  rebuilds release 1.1's closing databases and applies ECO 1 to both
+  revisions as one command, has not been run, and the hand-off manifests
+  of release 1.2 are not yet shown to reproduce from a rebuild.
+- `signoff run --early` on the ECO levels' synthesized netlist judges the
+  scan port false paths although their chains are not stitched yet; a
+  `tool:` row in `signoff/pending` covers it, and the revisions' early runs
+  on placed databases check the same constraint files.
 - The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) in
   r18 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
   1.0). Sign-off's slack, port skew and clock-pin slew pass.
@@ -117,6 +129,9 @@ Open:
   routes the SRAM clock nets again, so the last-violation round has to
   correct it. A step at the branch root moves the offset by 0.16 to
   0.25 ns, against a range 0.2 ns wide.
+- The four-state reset check runs on the RTL only. On a netlist it reports
+  X on the subordinate's response registers and one scan output, which
+  have no reset by design.
 
 ## Tools
 
@@ -163,6 +178,19 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   `git worktree add ../melrose-1.0 2d101ed`, then `make signoff` there.
   Its GDS and SPEF views carry the time they were written, so those two
   checksums differ from its manifest on a rebuild.
+- ECO 1 (`mk/eco1.mk`): `make eco1-source` copies `rtl tb tests model`
+  into `build/eco1/source` and applies `eco/eco1/*.patch`;
+  `eco1-synth-REV` synthesizes the copy; `eco1-cone-REV` writes the ECO's
+  bounds (`scripts/eco_cone.py`); `eco1-REV` runs `flow/eco1.tcl` on the
+  closing database (variant `eco1`) and lists the cells and nets it
+  changed (`scripts/eco_nets.py`); `eco1-drc-REV` is the DRC marker round
+  (variant `eco1_drc`); `signoff-REV_eco1`, `handoff-REV_eco1`,
+  `check-handoff-REV_eco1`, the own checks `scan-shift-`, `x-check-`,
+  `layout-check-`, `antenna-strict-REV_eco1`, `compare-revisions-eco1`
+  and `eco1-image-REV` follow, and `closing-REV_eco1` runs them all.
+  `make signoff` runs ECO 1 on both revisions after their closing.
+- Release 1.1 builds from its own commit: `git worktree add ../melrose-1.1
+  c61c585`, then `make signoff` there.
 - Bench programs: `python3 model/gen_cases.py` regenerates `tests/cases/`.
 
 ## Layout of the repository
@@ -176,7 +204,8 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the floorplan, pin, macro, grid, scan, clock, routing, repair and report hooks |
 | `scripts/` | the own checks (floorplan and layout, scan shift, four-state reset, revision comparison, hand-off read-back), timing correlation and wire calibration |
-| `signoff/` | sign-off configuration per revision, locked limits, pending items |
-| `designs/` | design files of both revisions |
+| `signoff/` | sign-off configuration per revision and ECO level, shared setup, locked limits, pending items |
+| `eco/` | late changes to a frozen release as patches (`eco/eco1/`: RTL, test and model patches of ECO 1) |
+| `designs/` | design files of both revisions and their ECO levels |
 | `doc/` | plan, interface, design review, integration and verification notes |
 | `runs/` | run table and run records |
