@@ -37,7 +37,7 @@ Run r19 on r18's closing databases::
 and ``signoff run --release`` on the ECO databases (``eco1_drc``), with the
 lock compared and r19's recorded figures in ``runs/signoff.csv``::
 
-  (melrose_base_eco1: running at this commit)
+  SIGNOFF PASS melrose_base_eco1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS melrose_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 Setup and hold slack are those of release 1.1 (+0.141 and +0.028 ns on the

@@ -135,7 +135,7 @@ the lock is compared::
 
   SIGNOFF PASS melrose_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS melrose_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-  (melrose_base_eco1: running at this commit)
+  SIGNOFF PASS melrose_base_eco1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS melrose_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 The frozen check (start: release 1.1's ``eco_drc`` database)::

@@ -650,7 +650,7 @@ that the run did not reach.
    * - r19
      - base
      - a2db1c3 (ECO targets on r18's closing database)
-     - ECO 1: patched synthesis, bounds from the cones (282 / 272 / 771), ECO stage (15 gates and one diode, 50 nets routed again, no cell moved), DRC marker round (clean), sign-off of ``melrose_base_eco1``: SIGNOFF PASS (30 passed); ``--release``: running at this commit
+     - ECO 1: patched synthesis, bounds from the cones (282 / 272 / 771), ECO stage (15 gates and one diode, 50 nets routed again, no cell moved), DRC marker round (clean), sign-off of ``melrose_base_eco1``: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS (31 passed)
      - +0.141
      - 0
      - +0.028

@@ -61,7 +61,7 @@ which `a2db1c3` changes only for the base), sign-off of each ECO level with `--r
 | cells added / removed / moved, nets routed again (ECO goals) | within the resynthesis bounds, moved 0 | - | - | 15 / 0 / 0, 50 (bounds 282 / 272 / 0, 771) | 14 / 0 / 0, 50 (bounds 291 / 281 / 0, 789) |
 | `ID` | new value from 1.2 | 0x4D43_0100 | 0x4D43_0101 | 0x4D43_0102 | 0x4D43_0103 |
 | sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (30 passed) | PASS (30 passed) |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | running at this commit | PASS (31 passed) |
+| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (31 passed) | PASS (31 passed) |
 
 Utilization and cell area are the layout check's. The two rows marked plan
 are budgets of the plan (sections Clocks and Budgets), which the sign-off
@@ -73,7 +73,8 @@ the sign-off power check's over the workload. Run records:
 ## Status
 
 Release 1.1's figures come from commit `c61c585` (r18), ECO 1's from
-r19 on r18's closing databases (flow of `a2db1c3`). Later commits change
+r19 on r18's closing databases (flow of `a2db1c3`). After it, `68d4044`
+changes which files date release 1.1's views, and later commits change
 documents, run records and `runs/signoff.csv` only.
 
 Closed:
@@ -88,7 +89,7 @@ Closed:
   with `--record`) and `signoff run --release` `SIGNOFF PASS` (31 passed,
   lock compared), scan shift, four-state reset (patched RTL), layout and
   strict antenna checks, hand-off views read back; the same on the base
-  revision (release run below). The revision comparison passes between the
+  revision (30 and 31 passed). The revision comparison passes between the
   two ECO databases and each against its release 1.1 database.
 - ECO 1's test patch fails on release 1.1's RTL in the cases of the defect
   (`runs/r19_eco1_tests_on_1.1.txt`) and passes on the patched RTL, in the
