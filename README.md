@@ -102,10 +102,11 @@ Closed:
 - Hand-off GDS and SPEF carry the time of the last commit that changed
   their design inputs, so that a build from any commit with the same
   inputs reproduces the manifest (release 1.1's views date by `c61c585`).
-- CI: `.ci/run` passed 9 of 9 on a fresh clone of `653b0ce` with an empty
-  HOME in 24.5 minutes (`NUM_CORES=6`, beside the r19 runs), with the ECO
-  levels' `lock,design,bench` and `--early` on the patched copy's
-  synthesized netlist.
+- CI: `.ci/run` passed 9 of 9 on a fresh clone of `ac69fd0` with an empty
+  HOME in 19.3 minutes (`NUM_CORES=6`), with the ECO levels'
+  `lock,design,bench` and `--early` on the patched copy's synthesized
+  netlist (earlier on `653b0ce`: 9 of 9 in 24.5 minutes beside the r19
+  runs).
 
 Open:
 
