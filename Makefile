@@ -66,7 +66,10 @@ $(addprefix gds-,$(REVISIONS)): gds-%:
 # After the tree from the CTS database, and after routing from the final
 # database with its extracted parasitics, in each mode at each corner, one
 # corner a session. The SRAM pin timing (code RAM redirect path, hold at
-# every SRAM input) goes to a report of its own.
+# every SRAM input) goes to a report of its own. CLOCK_PREFIX names the
+# reports and logs of another variant's run (VARIANT), so that they stand
+# beside release 1.1's.
+CLOCK_PREFIX ?=
 CLOCK_MODES = func shift
 CLOCK_CORNERS = slow typ fast
 $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
@@ -76,12 +79,12 @@ $(addprefix clock-report-,$(REVISIONS)): clock-report-%:
 	  db=$(call results,$*)/4_cts.odb; spef=; stage=4_cts; \
 	fi; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  report=$(call reports,$*)/$${stage}_$${mode}_$${corner}_clock.rpt; \
-	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_report_$${mode}_$${corner} \
+	  report=$(call reports,$*)/$(CLOCK_PREFIX)$${stage}_$${mode}_$${corner}_clock.rpt; \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_PREFIX)$${mode}_$${corner} \
 	    CORNERS=$$corner MELROSE_SDC=$(CURDIR)/constraints/melrose_$$mode.sdc \
 	    CLOCK_DB=$$db CLOCK_SPEF=$$spef CLOCK_REPORT=$$report MELROSE_SCAN_FREE=0 >/dev/null || exit 1; \
 	  echo "== $$mode $$corner"; cat $$report; \
-	  grep "setup WNS\|^code RAM\|^SRAM inputs" $(call logs,$*)/clock_report_$${mode}_$${corner}.log; \
+	  grep "setup WNS\|^code RAM\|^SRAM inputs" $(call logs,$*)/clock_report_$(CLOCK_PREFIX)$${mode}_$${corner}.log; \
 	done; done
 
 # HAND-OFF VIEWS

@@ -64,6 +64,13 @@ $(addprefix eco1-cone-,$(REVISIONS)): eco1-cone-%:
 $(addprefix eco1-drc-,$(REVISIONS)): eco1-drc-%:
 	$(MAKE) --no-print-directory drc-round-$* DRC_FROM=eco1 DRC_TO=eco1_drc DRC_LEVEL=$*_eco1
 
+# CLOCK TREE FIGURES
+# The release flow's clock reports on the ECO's closing database, in each
+# mode at each corner, written beside release 1.1's with the prefix eco1_.
+.PHONY: $(addprefix clock-report-,$(ECO1_LEVELS))
+$(addprefix clock-report-,$(ECO1_LEVELS)): clock-report-%_eco1:
+	$(MAKE) --no-print-directory clock-report-$* VARIANT=eco1_drc CLOCK_PREFIX=eco1_
+
 # SIGN-OFF AND OWN CHECKS
 # The own checks read the ECO's closing database (eco1_drc) as they read
 # release 1.1's, and the four-state reset check runs on the patched RTL.
