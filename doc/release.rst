@@ -1,15 +1,15 @@
 Melrose-CPU release notes
 =========================
 
-Release 1.2 (in progress, not signed off)
------------------------------------------
+Release 1.2
+-----------
 
-Release 1.2 is ECO 1, the boot seed check, made on release 1.1's closing
-databases of both revisions (plan, Expander and Late changes; interface,
-Boot seed check). Release 1.1 carries the defect: a generator offered four
-zero boot words keeps its reset state, ``SEEDED`` still rises and the core
-starts with that generator on a fixed sequence (review row DR-39 against
-DR-8).
+Release 1.2 is the design state of commit ``cd978a1``: release 1.1 with
+ECO 1, the boot seed check, made on release 1.1's closing databases of
+both revisions (plan, Expander and Late changes; interface, Boot seed
+check). Release 1.1 carries the defect: a generator offered four zero boot
+words keeps its reset state, ``SEEDED`` still rises and the core starts
+with that generator on a fixed sequence (review row DR-39 against DR-8).
 
 - ``eco/eco1/`` holds the RTL, test and model patches, which make applies
   to a copy in ``build/eco1/source``. Release 1.1's RTL, bench, constraints
@@ -23,23 +23,27 @@ DR-8).
   closing database and the ECO's own goals.
 - ``ID`` reads ``0x4D43_0102`` (base) and ``0x4D43_0103`` (final).
 
-Release 1.2 is not declared. Run r19 (``runs/r19_eco1.rst``) made the ECO
-on r18's closing databases with the committed targets and signed off both
-ECO levels, but the release run, ``make signoff`` from a clean checkout as
-one command, which rebuilds release 1.1's databases and applies ECO 1 to
-both, has not been made.
+Run r20 (``runs/r20_release_1.2.rst``), ``make signoff NUM_CORES=6
+SIGNOFF_ARGS=--record`` from a clean checkout of ``cd978a1`` with the lock
+beside it, rebuilt release 1.1's closing databases, applied ECO 1 to both
+revisions and ended with ``MAKE SIGNOFF PASSED`` after 333 minutes::
 
-Run r19 on r18's closing databases::
-
-  SIGNOFF PASS melrose_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   SIGNOFF PASS melrose_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  HAND-OFF CHECK PASSED      (four times)
+  REVISION COMPARISON PASSED (four times)
+  MAKE SIGNOFF PASSED
 
-and ``signoff run --release`` on the ECO databases (``eco1_drc``), with the
-lock compared and r19's recorded figures in ``runs/signoff.csv``::
+``signoff run --release`` on the ECO databases (``eco1_drc``), with the
+lock compared and r20's recorded figures in ``runs/signoff.csv``::
 
-  SIGNOFF PASS melrose_base_eco1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS melrose_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS melrose_base_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+The rebuilt release 1.1 databases are r18's and the ECO databases r19's,
+byte for byte (``runs/r19_eco1.rst`` has the ECO's development run).
 Setup and hold slack are those of release 1.1 (+0.141 and +0.028 ns on the
 base, +0.090 and +0.031 ns on the final), since no new cell lies on a
 critical path. The base fills 51.3 % (811,685 um2) and the final 55.1 %
@@ -48,18 +52,23 @@ critical path. The base fills 51.3 % (811,685 um2) and the final 55.1 %
 ports, pins, pin order, outline, clock tree or placement, and the ECO adds
 15 cells and one diode on the base and 14 cells on the final, removes
 none, and routes 50 nets again on each, within the bounds taken from the
-resynthesis (``runs/r19_eco1.rst``).
+resynthesis. The clock reports on the ECO databases read release 1.1's
+``clk`` spread (0.355 and 0.627 ns) and SRAM branch offset (0.831 and
+0.814 ns).
 
-Views of ECO 1
-~~~~~~~~~~~~~~
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
 
-The views that ``make handoff-REV_eco1`` wrote from r19's ECO databases,
-and that ``make check-handoff-REV_eco1`` read back (``HAND-OFF CHECK
-PASSED`` on both). Their GDS and SPEF are dated by ``a2db1c3``, the last
-commit of the ECO levels' design inputs, so a build from any commit with
-the same inputs should reproduce them. No rebuild has been compared yet.
+The views that ``make handoff-REV_eco1`` wrote from the ECO databases, and
+that ``make check-handoff-REV_eco1`` read back (``HAND-OFF CHECK PASSED``
+on both). Their GDS and SPEF are dated by ``a2db1c3``, the last commit of
+the ECO levels' design inputs. Run r19 wrote them first, from a checkout
+after ``68d4044``; run r20 wrote them again from its clean checkout of
+``cd978a1`` (manifest lines ``design inputs of a2db1c3, built at
+cd978a1``), and both revisions' manifests are equal to r19's in all 16
+lines, GDS and SPEF included.
 
-Base revision (manifest line: ``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
+Base revision (r19's manifest line: ``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
 
 ======================  ========  ================================================================
 file                    bytes     sha256
@@ -82,7 +91,7 @@ melrose_func_fast.sdc   158824    696d60a431d9742bacdc9071eb34b8f6f539f97ffdea8c
 melrose_shift_fast.sdc  159447    db2e309d0c5a741fb8ab6df8a514f1fef4ab4ee3df071c44b51b43b7a1c575e6
 ======================  ========  ================================================================
 
-Final revision (manifest line: ``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
+Final revision (r19's manifest line: ``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
 
 ======================  ========  ================================================================
 file                    bytes     sha256
@@ -115,7 +124,9 @@ patches and design file). For release 1.1's databases that commit is
 ``c61c585``, so a build of release 1.1's views from any later commit with
 the same inputs reproduces the manifests of release 1.1 below. Release 1.1
 itself dated the views by the build commit, so from its own checkout the
-manifests reproduce from ``c61c585`` only.
+manifests reproduce from ``c61c585`` only. Run r20 built release 1.1's
+views from ``cd978a1`` and both revisions' manifests equal release 1.1's
+in all 16 lines.
 
 Release 1.1
 -----------

@@ -671,3 +671,51 @@ that the run did not reach.
      - 52,580
      - 872,053 um2, 55.1 %
      - ``r19_eco1.rst``
+   * - r20
+     - base
+     - cd978a1
+     - release 1.2, release 1.1 part: ``make signoff`` from a clean checkout (MAKE SIGNOFF PASSED, 333 min): closing database the same file as r18's, views equal to release 1.1's manifest (16 of 16), sign-off with the lock compared: SIGNOFF PASS (29 passed)
+     - +0.141
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 47,481
+     - 811,525 um2, 51.2 %
+     - ``r20_release_1.2.rst``
+   * - r20
+     - final
+     - cd978a1
+     - release 1.2, release 1.1 part: same command, closing database the same file as r18's, views equal to release 1.1's manifest (16 of 16), sign-off: SIGNOFF PASS (29 passed)
+     - +0.090
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 52,566
+     - 871,906 um2, 55.1 %
+     - ``r20_release_1.2.rst``
+   * - r20
+     - base ECO 1
+     - cd978a1
+     - release 1.2: same command, ECO 1 (database the same file as r19's: 15 gates and one diode, 50 nets routed again, no cell moved), DRC marker round (deck clean, ``eco1_drc`` is ``eco1``), sign-off of ``melrose_base_eco1``: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS (31 passed)
+     - +0.141
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 47,497
+     - 811,685 um2, 51.3 %
+     - ``r20_release_1.2.rst``
+   * - r20
+     - final ECO 1
+     - cd978a1
+     - release 1.2: same command, ECO 1 (database the same file as r19's: 14 gates, 50 nets routed again, no cell moved), DRC marker round (deck clean, ``eco1_drc`` is ``eco1``), sign-off of ``melrose_final_eco1``: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS (31 passed)
+     - +0.090
+     - 0
+     - +0.031
+     - -
+     - 0
+     - 52,580
+     - 872,053 um2, 55.1 %
+     - ``r20_release_1.2.rst``

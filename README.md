@@ -8,20 +8,20 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions.
 
-Release 1.1 (commit `c61c585`, run r18) is the signed-off state of both
-revisions: `SIGNOFF PASS` from one `make signoff` on a clean checkout, and
-`signoff run --release` passing on both closing databases. Release 1.1
-carries one known defect, the boot seed defect: a generator offered four
-zero seed words at boot keeps its reset state, `SEEDED` still rises, and
-the core starts with that generator on the same sequence on every boot
-(review row DR-39 against DR-8). Release notes: `doc/release.rst`.
+Release 1.2 (design inputs of commit `cd978a1`, run r20) is the
+signed-off state of both revisions. It is release 1.1 with ECO 1, the fix
+of the boot seed defect, made as a late change on release 1.1's closing
+databases (`eco/eco1/`, `flow/eco1.tcl`, levels `melrose_base_eco1` and
+`melrose_final_eco1`). One `make signoff` from a clean checkout of
+`cd978a1` rebuilt release 1.1's closing databases, applied ECO 1 to both
+revisions and ended with `MAKE SIGNOFF PASSED`, with `SIGNOFF PASS` on
+all four levels, and `signoff run --release` passes on both ECO levels
+with the lock compared. Release notes: `doc/release.rst`.
 
-Release 1.2 is ECO 1, the fix of that defect as a late change on release
-1.1's closing databases (`eco/eco1/`, `flow/eco1.tcl`, levels
-`melrose_base_eco1` and `melrose_final_eco1`). Run r19 made it on r18's
-closing databases with the committed targets and signed off both ECO
-levels. Release 1.2 is not declared: its release run, `make signoff` from
-a clean checkout as one command, has not been made.
+Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect: a
+generator offered four zero seed words at boot keeps its reset state,
+`SEEDED` still rises, and the core starts with that generator on the same
+sequence on every boot (review row DR-39 against DR-8). Use release 1.2.
 
 | base, r18 | final, r18 |
 |---|---|
@@ -33,15 +33,15 @@ a clean checkout as one command, has not been made.
 
 ## Targets and results
 
-Release 1.1's figures come from r18 (`make signoff` on a clean checkout of
-`c61c585`) and the `--release` runs on r18's closing databases. ECO 1's
-figures come from r19: the ECO targets on r18's closing databases (the
-stage of `a2db1c3` on the base; on the final revision that of `2f36ece`,
-which `a2db1c3` changes only for the base), sign-off of each ECO level with `--record`, and
-`signoff run --release` with the lock compared. Release 1.0's figures
-(r13) are in `doc/release.rst`.
+Release 1.2's figures come from r20: `make signoff` on a clean checkout of
+`cd978a1` (sign-off of each level with `--record`), `signoff run
+--release` on the ECO databases with the lock compared, and the clock
+reports on them (`make clock-report-REV_eco1`). Release 1.1's come from
+r18 (`make signoff` on a clean checkout of `c61c585`) and the `--release`
+runs on r18's closing databases; r20 rebuilt those databases byte for
+byte. Release 1.0's figures (r13) are in `doc/release.rst`.
 
-| target | specification | base 1.1 (r18) | final 1.1 (r18) | base ECO 1 (r19) | final ECO 1 (r19) |
+| target | specification | base 1.1 (r18) | final 1.1 (r18) | base 1.2 (r20) | final 1.2 (r20) |
 |---|---|---|---|---|---|
 | setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.141 ns | +0.090 ns | +0.141 ns | +0.090 ns |
 | hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.028 ns | +0.031 ns | +0.028 ns | +0.031 ns |
@@ -51,8 +51,8 @@ which `a2db1c3` changes only for the base), sign-off of each ECO level with `--r
 | taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 | 5 |
 | load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 | 3 |
 | utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) |
-| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | not measured | not measured |
-| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | not measured | not measured |
+| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | 0.831 ns | 0.814 ns |
+| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | 0.355 ns, open | 0.627 ns, open |
 | static IR drop per rail | <= 3 % | 0.15 % | 0.22 % | 0.15 % | 0.22 % |
 | power over the workload, typical | not above 1.1 plus the new cells | 60.4 mW | 64.9 mW | 60.385 mW (at most 60.39) | 64.88 mW (at most 64.89) |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
@@ -66,15 +66,17 @@ which `a2db1c3` changes only for the base), sign-off of each ECO level with `--r
 Utilization and cell area are the layout check's. The two rows marked plan
 are budgets of the plan (sections Clocks and Budgets), which the sign-off
 command does not judge; the ECO leaves the clock tree as it is (frozen
-item `clock_tree` passes) and r19 did not run the clock reports. Power is
-the sign-off power check's over the workload. Run records:
-`runs/r18_release_run.rst`, `runs/r19_eco1.rst`.
+item `clock_tree` passes) and the clock reports on the ECO databases read
+the same spread and offset as release 1.1's. Power is the sign-off power
+check's over the workload. Run records: `runs/r18_release_run.rst`,
+`runs/r19_eco1.rst` (the ECO's development run, whose databases r20
+rebuilt byte for byte), `runs/r20_release_1.2.rst`.
 
 ## Status
 
-Release 1.1's figures come from commit `c61c585` (r18), ECO 1's from
-r19 on r18's closing databases (flow of `a2db1c3`). After it, `68d4044`
-changes which files date release 1.1's views, and later commits change
+Release 1.2's figures come from commit `cd978a1` (r20), release 1.1's
+from `c61c585` (r18). After `cd978a1`, `19f9829` adds the clock reports of
+the ECO levels (`make clock-report-REV_eco1`), and later commits change
 documents, run records and `runs/signoff.csv` only.
 
 Closed:
@@ -84,13 +86,21 @@ Closed:
   revisions at `SIGNOFF PASS` (28 passed), own checks, hand-off read-back
   and revision comparison passed. `signoff run --release` on both closing
   databases, with the lock compared: `SIGNOFF PASS` (30 passed) on both.
-- ECO 1 on both revisions (r19): the RTL, test and model patches, the ECO
-  stage and its levels. On the final revision `SIGNOFF PASS` (30 passed,
-  with `--record`) and `signoff run --release` `SIGNOFF PASS` (31 passed,
-  lock compared), scan shift, four-state reset (patched RTL), layout and
-  strict antenna checks, hand-off views read back; the same on the base
-  revision (30 and 31 passed). The revision comparison passes between the
-  two ECO databases and each against its release 1.1 database.
+- Release 1.2 (r20): `make signoff NUM_CORES=6 SIGNOFF_ARGS=--record` from
+  a clean checkout of `cd978a1`, with the lock beside it, ended with `MAKE
+  SIGNOFF PASSED` after 333 minutes: `SIGNOFF PASS` on `melrose_base`
+  and `melrose_final` (29 passed) and on `melrose_base_eco1` and
+  `melrose_final_eco1` (30 passed), own checks, hand-off read-back
+  and the revision comparisons (ECO against ECO, each against release 1.1)
+  passed. `signoff run --release` on both ECO databases, lock compared:
+  `SIGNOFF PASS` (31 passed). The rebuilt release 1.1 databases and
+  the ECO databases are byte for byte those of r18 and r19, release 1.1's
+  views equal its manifest in all 16 lines on both revisions, and release
+  1.2's views equal r19's manifests in all 16 lines on both revisions, GDS and SPEF included.
+- ECO 1 (r19, the development run on r18's databases): the RTL, test and
+  model patches, the ECO stage and its levels; no start cell moved, 15 and
+  14 cells added, 50 nets routed again on each, timing equal to release
+  1.1's.
 - ECO 1's test patch fails on release 1.1's RTL in the cases of the defect
   (`runs/r19_eco1_tests_on_1.1.txt`) and passes on the patched RTL, in the
   gate simulation and with coverage and mutants at the revisions' bars.
@@ -110,17 +120,19 @@ Closed:
 
 Open:
 
-- Release 1.2 is not declared. `make signoff` from a clean checkout, which
-  rebuilds release 1.1's closing databases and applies ECO 1 to both
-  revisions as one command, has not been run, and the hand-off manifests
-  of release 1.2 are not yet shown to reproduce from a rebuild.
 - `signoff run --early` on the ECO levels' synthesized netlist judges the
   scan port false paths although their chains are not stitched yet; a
   `tool:` row in `signoff/pending` covers it, and the revisions' early runs
-  on placed databases check the same constraint files.
+  on placed databases check the same constraint files. Tried again with
+  signoff 1.6d: still open on the same two false paths.
 - The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) in
   r18 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
   1.0). Sign-off's slack, port skew and clock-pin slew pass.
+- The final revision carries 2,028 skew pads after the clock tree (29,437 um2,
+  6.1 mW) in r18, against 1,376 in release 1.0 and 897 on the base
+  revision (area tables in `doc/release.rst`).
+- Hold slack at fast is +0.028 ns (base) and +0.031 ns (final) in r18 and
+  r20: it passes, with little room for skew that an integration adds.
 - The candidates that the accounting left untaken (transition margin,
   shared tie cells, downsizing off the critical paths) are listed with
   their figures in `runs/r14_area_recovery.rst`.
@@ -162,9 +174,11 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   both revisions side by side from synthesis through the three closing
   rounds, then runs the sign-off command on each closing database, writes
   and reads back the hand-off views, reports the clock trees and runs the
-  own checks, and compares the revisions. It ends with `MAKE SIGNOFF
-  PASSED` or `MAKE SIGNOFF FAILED`, and takes three to four hours (228 minutes in r13, 174 in r18)
-  on 6 threads a revision. `make integration-tables RUN=NAME` then writes
+  own checks, and compares the revisions; then it applies ECO 1 to both
+  closing databases and does the same on the ECO levels. It ends with
+  `MAKE SIGNOFF PASSED` or `MAKE SIGNOFF FAILED`, and takes five to six
+  hours on 6 threads a revision (333 minutes in r20; the release 1.1
+  part took 174 minutes in r18 and 228 in r13). `make integration-tables RUN=NAME` then writes
   the generated tables of `doc/integration.rst`.
 - `make compare-release` (`RELEASE_REF`, default `2d101ed`) builds that
   release through placement and scan stitching under the build folder and
@@ -188,7 +202,8 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   changed (`scripts/eco_nets.py`); `eco1-drc-REV` is the DRC marker round
   (variant `eco1_drc`); `signoff-REV_eco1`, `handoff-REV_eco1`,
   `check-handoff-REV_eco1`, the own checks `scan-shift-`, `x-check-`,
-  `layout-check-`, `antenna-strict-REV_eco1`, `compare-revisions-eco1`
+  `layout-check-`, `antenna-strict-REV_eco1`, `compare-revisions-eco1`,
+  `clock-report-REV_eco1` (not part of `make signoff`)
   and `eco1-image-REV` follow, and `closing-REV_eco1` runs them all.
   `make signoff` runs ECO 1 on both revisions after their closing.
 - Release 1.1 builds from its own commit: `git worktree add ../melrose-1.1
