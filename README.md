@@ -203,8 +203,8 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   (variant `eco1_drc`); `signoff-REV_eco1`, `handoff-REV_eco1`,
   `check-handoff-REV_eco1`, the own checks `scan-shift-`, `x-check-`,
   `layout-check-`, `antenna-strict-REV_eco1`, `compare-revisions-eco1`,
-  `clock-report-REV_eco1` (not part of `make signoff`)
-  and `eco1-image-REV` follow, and `closing-REV_eco1` runs them all.
+  `clock-report-REV_eco1` and `eco1-image-REV` follow, and
+  `closing-REV_eco1` runs them all but the clock reports and the pictures.
   `make signoff` runs ECO 1 on both revisions after their closing.
 - Release 1.1 builds from its own commit: `git worktree add ../melrose-1.1
   c61c585`, then `make signoff` there.
