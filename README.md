@@ -66,7 +66,7 @@ byte. Release 1.0's figures (r13) are in `doc/release.rst`.
 | utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) |
 | SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | 0.831 ns | 0.814 ns |
 | clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | 0.355 ns, open | 0.627 ns, open |
-| static IR drop per rail | <= 3 % | 0.15 % | 0.22 % | 0.15 % | 0.22 % |
+| static IR drop per rail | <= 1 % for the block, 2 % for the chip (3 % in total) | 0.15 % | 0.22 % | 0.15 % | 0.22 % |
 | power over the workload, typical | not above 1.1 plus the new cells | 60.4 mW | 64.9 mW | 60.385 mW (at most 60.39) | 64.88 mW (at most 64.89) |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 |
