@@ -454,9 +454,10 @@ ECO 1: boot seed check
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO levels (``melrose_base_eco1``, ``melrose_final_eco1``) run the bench
-of the patched copy in ``build/eco1/source``. The test patch
-(``eco/eco1/tests.patch``) changes three files of the copy and no case file.
-The bench has at most twelve runs, so the new cases are in ``entropy``.
+of the patched copy in ``build/eco1/source``. ECO 1's test changes are in
+``tb/`` itself, which equals the locked bench, and change three files and no
+case file. The bench has at most twelve runs, so the new cases are in
+``entropy``.
 
 - Every run reads ``ID`` and expects ``0x4D43_0102`` (base) or
   ``0x4D43_0103`` (final). A release 1.1 value fails with its own message.

@@ -1,7 +1,8 @@
 # ECO 1
-# The boot seed check as a late change to release 1.1. The RTL and test
+# The boot seed check as a late change to release 1.1. The RTL and model
 # changes are patches under eco/eco1, applied to a copy of the sources in
-# the build folder, never to the checkout. Each revision's ECO starts from
+# the build folder, never to the checkout. The test changes are in tb/,
+# which equals the locked bench. Each revision's ECO starts from
 # its release 1.1 closing database (variant eco_drc), and the levels
 # REVISION_eco1 judge the result.
 # The design files of the ECO levels name build/eco1/source, so the copy

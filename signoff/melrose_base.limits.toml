@@ -9,7 +9,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"   # code RAM (8) and data RAM (4)
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"   # key RAM (2)
 
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 1.0                  # the block's share of the 3 % per rail; the chip takes 2 %
 
 [routing]
 top_layer = "Metal5"

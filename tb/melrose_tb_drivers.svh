@@ -7,8 +7,8 @@
   localparam logic [11:0] ALARM       = 12'h014;
   localparam logic [11:0] ID          = 12'h018;
 
-  localparam logic [31:0] ID_BASE  = 32'h4D43_0100;
-  localparam logic [31:0] ID_FINAL = 32'h4D43_0101;
+  localparam logic [31:0] ID_BASE  = 32'h4D43_0102;    // release 1.2
+  localparam logic [31:0] ID_FINAL = 32'h4D43_0103;
 
   // What the settings registers must read, kept as the bench writes them
   logic [31:0] ctrl_value = 32'h0000_0042;
@@ -202,6 +202,8 @@
     apb_read(ID, value);
     if (value == ID_FINAL) revision_final = 1;
     else if (value == ID_BASE) revision_final = 0;
+    else if (value == 32'h4D43_0100 || value == 32'h4D43_0101)
+      fail($sformatf("ID reads %08x, a release 1.1 value without the boot seed check", value));
     else fail($sformatf("ID reads %08x", value));
   endtask
 

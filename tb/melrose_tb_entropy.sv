@@ -11,7 +11,8 @@ module melrose_tb_entropy (
   // SETTINGS FROM THE TEST SEQUENCE
   bit          supply = 1;          // valid may rise
   int          max_gap = 3;         // idle cycles after each word
-  bit          zero_boot = 0;       // generator 0 seeded with zero words
+  bit [2:0]    zero_boot = 0;       // generators seeded with zero words, bit 0 for generator 0
+  bit          stuck_zero = 0;      // every word zero, as from a link stuck low
   bit          zero_reseed = 0;     // first reseed gives generator 0 zero words
   bit          restart_count = 0;   // words count again from zero (test_mode change)
   int          word_limit = -1;     // words offered after a core reset, -1 for no limit
@@ -62,7 +63,8 @@ module melrose_tb_entropy (
   // 19. Words 16 to 19 are taken in four cycles in a row once offered, so generator 1's state when its fourth word
   // is taken is its boot seed stepped once per cycle since its own fourth boot word.
   function automatic logic [31:0] word_for(int index);
-    if (zero_boot && index < 4) return 32'h0;
+    if (stuck_zero) return 32'h0;
+    if (index < 12 && zero_boot[index / 4]) return 32'h0;
     if (zero_reseed && index >= 12 && index < 16) return 32'h0;
     if (match_generator_1 && index == 16) begin
       match_state = boot_seed[1];
