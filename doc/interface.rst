@@ -151,8 +151,10 @@ halves). Loads take their bytes from the lanes of ``m_hrdata`` selected by
 the address. Between transfers ``m_htrans`` is IDLE.
 
 The manager keeps program order. Only one transfer is outstanding, and issue
-holds every later instruction until its data phase ends. An ERROR response
-ends the transfer as a data access fault (alarm 2, trap, see below).
+holds every later instruction until its data phase ends, apart from up to two
+that issued before the access reached the port (see Traps and interrupts). An
+ERROR response ends the transfer as a data access fault (alarm 2, trap, see
+below).
 
 Misaligned loads and stores (halfword at an odd address, word not on a
 multiple of four) never reach a port or a RAM. They are data access faults.
@@ -233,8 +235,8 @@ high again. The same holds for the core reset after a change of
        ERROR cycle when ``rst_n`` falls
      - ends as decided before the reset, OKAY with the read data, or ERROR
    * - data phase of a code or data window transfer, waiting when ``rst_n``
-       falls, and an address phase to the code or data window sampled at A1
-       or A2
+       falls, and an address phase of an aligned transfer to the code or data
+       window sampled at A1 or A2
      - wait states (``s_hreadyout`` low, OKAY) up to A3, the first ERROR
        cycle from A3 to A4, the second from A4 to A5. The transfer ends at
        A5.
@@ -270,6 +272,7 @@ Outside a ``presetn`` reset the APB port has no wait states (``apb_pready``
 is high in every access phase). An access to an address not in this table, a
 write to a read-only register or any access that is not word-wide returns
 ``apb_pslverr`` high, reads as zero and changes nothing.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +296,16 @@ write to a read-only register or any access that is not word-wide returns
      - ``RESEED``
      - RW
      - ``0x0000_0100``
-     - [15:0] reseed interval in units of 256 ``clk`` cycles, 0 for none
+     - [15:0] reseed interval in units of 256 ``clk`` cycles, 0 for none. It
+       is counted from the cycle after the last word of the previous seed, or
+       from the second cycle after the last boot word, and ``ent_ready`` rises
+       one cycle after it ends.
    * - ``0x00C``
      - ``ENT_TIMEOUT``
      - RW
      - ``0x0000_1000``
-     - [15:0] ``clk`` cycles allowed for each entropy word
+     - [15:0] ``clk`` cycles allowed for each entropy word. 0 allows no cycle
+       without a word and does not turn the check off.
    * - ``0x010``
      - ``STATUS``
      - RO
@@ -382,6 +389,9 @@ carries a start request and the expander is seeded. A start request is made
 by an APB write that sets ``RUN`` while ``RUN`` reads 0. It travels with the
 next copy, and is dropped once that copy is acknowledged. Clearing ``RUN``
 does not stop a running core. Only ``rst_n`` stops it.
+A start request while the core runs has no effect. A start request that
+arrives before the expander is seeded is kept, and the core starts once it
+is seeded, unless the boot fails.
 
 After ``rst_n`` alone the ``clk`` side requests a refresh copy. The pclk side
 sends it without a start request, so the core stays stopped until software
@@ -617,8 +627,13 @@ goes to ``mtvec``. ``mret`` returns to ``mepc`` and sets MIE from MPIE.
      - the next instruction not executed
      -
 
-``mtval`` is written with 0 for every other cause. A jump whose target traps
-does not write its destination, and a branch that is not taken never traps on
+A jump whose target is not a multiple of 4 does not write its destination. A
+jump to a target outside the code window writes it, and the fetch fault
+follows with ``mepc`` at the target. A misaligned load or store to the code
+window traps as misaligned (cause 4 or 6).
+
+``mtval`` is written with 0 for every other cause. A branch that is not taken
+never traps on
 its target. Writes to ``misa`` and ``mip`` are ignored, and a write to a
 read-only counter (``0xC00`` to ``0xFFF``) is an illegal instruction. ``mret``
 sets MPIE.
@@ -629,12 +644,17 @@ pending and enabled, the lowest ``i`` is taken first. A trap of any kind that
 is taken before the handler of the previous one has executed ``mret`` also
 raises alarm 7.
 
-Data access faults are found in the execute stage, after younger slots of
-the same bundle may have issued. They are security events: the trap is not
-meant to be resumed. Younger slots of the same bundle that issued before the
-fault may have completed and written their results, except memory operations,
-which never issue past an older unissued memory operation and are cancelled.
-No later bundle is executed.
+Data access faults are found in the execute stage or at the end of a manager
+transfer, after later instructions may have issued. They are security events:
+the trap is not meant to be resumed. A data access fault leaves the results of
+every instruction that issued before the faulting load or store. Because issue
+picks ready slots out of order, younger slots of its bundle may be among them,
+and older slots that had not yet issued are not executed. Instructions that
+issued after it are discarded, unless it went to the manager port or waited
+behind a manager access and faulted when it was replayed. Then up to two
+instructions that issued after it, from its bundle or the next, may be
+executed. None of them is a barrier, and loads and stores among them are
+discarded.
 
 Alarms
 ------

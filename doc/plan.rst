@@ -400,8 +400,8 @@ specification, section Arbitration. The rules that produce it are:
   subordinate's address phase until it is granted. The operations already
   issued finish within five cycles (a byte store issued just before the
   address phase is the worst case: merge read, merge, merge write), so
-  contention adds at most five wait states, and a random hold in that time
-  adds one more.
+  contention adds at most five wait states, and random holds in that time
+  add at most two more.
 - A byte or halfword store to the data or key RAM reads its word in ME, merges
   in WB and writes the merged word in the following cycle, t+5 for a store
   issued in t. A later load or store with its EX before t+5 would read the old
@@ -422,12 +422,14 @@ AHB manager
 
 Core loads and stores outside the RAM windows become single transfers on the
 manager port, one at a time and in program order. The address is known only in
-EX, two cycles after issue, so up to two younger instructions may already have
-issued when a manager access is found. Issue then stops until the data phase
-ends. Of the two younger instructions, those that are not memory operations go
-on normally. Memory operations wait in a queue behind the manager access with
-their destinations pending, and proceed in order once the data phase ends. If
-it ends in an ERROR response, they are cancelled.
+EX, two cycles after issue, so up to two younger instructions, from the same
+bundle or the next, may already have issued when a manager access is found.
+Issue then stops until the data phase ends. Of the two younger instructions, those that
+are not memory operations go on normally, even when the access then faults.
+Memory operations wait in a queue behind the manager access with their
+destinations pending, and proceed in order once the data phase ends. If it ends
+in an ERROR response, they are cancelled, and a queued access that faults when
+it is replayed cancels those behind it.
 
 A manager load's result returns after a number of wait states that the core
 does not control. Like the divider's result, it waits for the first free
@@ -437,11 +439,11 @@ Faults and alarms
 -----------------
 
 Data access faults (misaligned address, a load or store to the code window, an
-ERROR response) are only known in EX or in the data phase, after younger slots
-of the same bundle may have issued. We treat them as security events. The trap
-is taken, later bundles do not execute, younger memory operations are
-cancelled, and software is not expected to resume. All other traps are
-precise.
+ERROR response) are only known in EX or in the data phase, after later
+instructions may have issued. We treat them as security events. The trap is
+taken and software is not expected to resume. Which instructions have executed
+by then is stated in the interface specification, section Traps and
+interrupts. All other traps are precise.
 
 Each alarm has one source in the block. The bit assignment is given in the
 interface specification, section Alarms.
@@ -924,10 +926,11 @@ also carries straps there, so the channels take the vertical traffic.
   supply pins.
 - TopMetal2 belongs to the chip. The block draws no shape on it.
 
-The static IR drop is held to 3 % of the supply on each rail, fed at our
-TopMetal1 straps, which the chip's TopMetal2 straps cross. The chip's own drop
-up to those crossings adds to ours, and its share is set in the integration
-notes (``doc/integration.rst``). We estimate the supply current at about 25 mA, and the
+The static IR drop is held to 3 % of the supply on each rail in total, fed at
+our TopMetal1 straps, which the chip's TopMetal2 straps cross. The drops of the
+block and of the chip add, so the limit is shared out: 1 % per rail for the
+block, from the crossings to its cells, and 2 % for the chip, from its supply
+to the crossings. We estimate the supply current at about 25 mA, and the
 measured figure comes from the activity of the workload run on the routed
 database.
 
