@@ -14,9 +14,10 @@ rtl_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; pri
 # ORFS
 # The flow ends with the post-route repair, which writes the variant eco,
 # the last-violation round on it, which writes the variant eco_fix, and
-# the DRC marker round on that, which writes the variant eco_drc.
-# Views, reports and sign-off read the last one.
-VARIANT ?= eco_drc
+# the DRC marker round on that, which writes the variant eco_drc (release
+# 1.1). ECO 1 on it writes eco1_drc (release 1.2), and ECO 2 on that
+# eco2_drc (release 1.2.1). Views, reports and sign-off read the last one.
+VARIANT ?= eco2_drc
 work_home = $(BUILD_DIR)/$(1)
 results = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/base
 final = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(VARIANT)
@@ -36,8 +37,10 @@ help:
 	@echo "     gds-REVISION | eco-REVISION | handoff-REVISION | clock-report-REVISION | signoff-REVISION | image-REVISION"
 	@echo "     check-handoff-REVISION | closing-REVISION | early-REVISION | handoff | check-handoff | compare-revisions"
 	@echo "     integration-tables | ci-place | signoff"
+	@echo "     database-REVISION (release 1.2's closing database)"
 	@echo "ECO 1: eco1-source | eco1-synth-REVISION | eco1-cone-REVISION | eco1-REVISION | eco1-drc-REVISION"
-	@echo "     signoff-REVISION_eco1 | closing-REVISION_eco1 | handoff-REVISION_eco1 | compare-revisions-eco1"
+	@echo "ECO 2: eco2-source | eco2-synth-REVISION | eco2-cone-REVISION | eco2-REVISION | eco2-drc-REVISION"
+	@echo "     eco2-image-REVISION | compare-release-1.2"
 	@echo "REVISION: $(REVISIONS)"
 
 # FLOW STAGES
@@ -104,7 +107,7 @@ HANDOFF_FILES = melrose.gds melrose.lef melrose.v melrose_lvs.v \
   $(foreach corner,$(handoff_corner_names),melrose_$(corner).lib melrose_$(corner).spef \
     melrose_func_$(corner).sdc melrose_shift_$(corner).sdc)
 handoff_dir = $(subst REVISION,$(1),$(HANDOFF_DIR))
-VIEW_INPUTS ?= rtl constraints flow designs/REVISION.json ':(exclude)flow/eco1*'
+VIEW_INPUTS ?= rtl constraints flow designs/REVISION.json designs/REVISION_eco2.json eco
 view_inputs = $(subst REVISION,$(1),$(VIEW_INPUTS))
 view_commit = git -C $(CURDIR) log -1 --format=$(2) -- $(call view_inputs,$(1))
 handoff_run = $(call orfs,$(1)) FLOW_VARIANT=$(VARIANT) LOG_DIR=$(call handoff_dir,$(1))/logs \
@@ -283,21 +286,32 @@ $(addprefix power-sources-,$(REVISIONS)): power-sources-%:
 
 # SIGN-OFF
 # signoff-REVISION judges the routed database as it stands. make signoff
-# builds both revisions side by side from synthesis. Once a revision is
-# repaired, its sign-off run, views, clock reports and own checks run side
-# by side, and the views are read back against the sign-off report. ECO 1
-# then runs on both closing databases (mk/eco1.mk), with the same steps on
-# its levels. The target fails if any step fails, after every step has run.
+# builds both revisions side by side from synthesis to release 1.1's
+# closing database, applies ECO 1 (release 1.2) and ECO 2 to it, and judges
+# the result. Once a revision's ECO 2 database is written, its sign-off
+# run, views, clock reports and own checks run side by side, and the views
+# are read back against the sign-off report. The target fails if any step
+# fails, after every step has run.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_ARGS ?=
 $(addprefix signoff-,$(REVISIONS)): signoff-%:
 	signoff run signoff/$*.toml -D build=$(BUILD_DIR) -D variant=$(VARIANT) --out $(BUILD_DIR)/signoff/$* $(SIGNOFF_ARGS)
 
 own_checks_of = $(foreach check,scan-shift x-check layout-check antenna-strict,$(check)-$(1))
-$(addprefix closing-,$(REVISIONS)): closing-%:
+$(addprefix database-,$(REVISIONS)): database-%:
 	$(MAKE) --no-print-directory eco-$*
 	$(MAKE) --no-print-directory eco-fix-$*
 	$(MAKE) --no-print-directory drc-round-$*
+	$(MAKE) --no-print-directory eco1-$*
+	$(MAKE) --no-print-directory eco1-drc-$*
+
+$(addprefix closing-,$(REVISIONS)): closing-%:
+	$(MAKE) --no-print-directory database-$*
+	$(MAKE) --no-print-directory eco1-synth-$*
+	$(MAKE) --no-print-directory eco2-synth-$*
+	$(MAKE) --no-print-directory eco2-cone-$*
+	$(MAKE) --no-print-directory eco2-$*
+	$(MAKE) --no-print-directory eco2-drc-$*
 	status=0; \
 	$(MAKE) --no-print-directory -k -j6 signoff-$* handoff-$* clock-report-$* $(call own_checks_of,$*) || status=1; \
 	$(MAKE) --no-print-directory check-handoff-$* || status=1; \
@@ -316,10 +330,10 @@ disk-check:
 signoff: disk-check
 	status=0; \
 	$(MAKE) --no-print-directory eco1-source || status=1; \
+	$(MAKE) --no-print-directory eco2-source || status=1; \
 	$(MAKE) --no-print-directory -k -j2 $(addprefix closing-,$(REVISIONS)) || status=1; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix closing-,$(ECO1_LEVELS)) || status=1; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
-	$(MAKE) --no-print-directory compare-revisions-eco1 || status=1; \
+	$(MAKE) --no-print-directory compare-release-1.2 || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "== $$script"; $$script || status=1; \
 	done; \
@@ -360,3 +374,4 @@ ci-place:
 include mk/own_checks.mk
 include mk/tests.mk
 include mk/eco1.mk
+include mk/eco2.mk

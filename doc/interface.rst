@@ -387,19 +387,28 @@ while a copy is in flight are merged into the next copy.
 The core starts fetching at address ``0x0000_0000`` when a copy arrives that
 carries a start request and the expander is seeded. A start request is made
 by an APB write that sets ``RUN`` while ``RUN`` reads 0. It travels with the
-next copy, and is dropped once that copy is acknowledged. Clearing ``RUN``
+next copy, and is dropped once that copy is acknowledged. A copy that a
+``clk`` reset clears is not acknowledged. Clearing ``RUN``
 does not stop a running core. Only ``rst_n`` stops it.
 A start request while the core runs has no effect. A start request that
 arrives before the expander is seeded is kept, and the core starts once it
 is seeded, unless the boot fails.
 
 After ``rst_n`` alone the ``clk`` side requests a refresh copy. The pclk side
-sends it without a start request, so the core stays stopped until software
-writes ``RUN`` to 0 and then to 1, with the settings already in force. After
+sends it without a start request unless one is kept as below, so the core
+stays stopped until software writes ``RUN`` to 0 and then to 1, with the
+settings already in force. After
 ``presetn`` alone the ``pclk`` side sends its reset values as a copy, so the
 settings in force match what APB reads, and the running core goes on.
-A start request written while the ``clk`` domain is in reset is kept and sent
-with the refresh copy.
+A start request written less than one ``pclk`` period before ``rst_n``
+falls, or after the fall and before the refresh copy leaves, is kept and sent
+with the refresh copy. The ``pclk`` side cannot tell whether the ``clk`` side
+acted on an earlier request before the fall. Such a request is dropped if its
+copy left before the last ``pclk`` edge ahead of the fall and is not
+acknowledged when the reset is seen, so it never starts the core a second
+time. If its copy left at that last edge, it is either kept or dropped. A
+copy leaves one ``pclk`` cycle after the write when no other copy is in
+flight.
 
 Entropy link and expander
 -------------------------
@@ -486,7 +495,9 @@ RV32I, M and Zicsr, machine mode only. ``fence`` completes every earlier
 memory operation before a later one issues. ``fence.i`` also discards the
 fetch register and the window and fetches the next instruction again, so code
 written by the subordinate is seen after it. ``wfi`` waits until
-``mie & mip`` is non-zero, whatever ``mstatus.MIE`` is.
+``mie & mip`` is non-zero, whatever ``mstatus.MIE`` is, and then completes.
+With ``mstatus.MIE`` set the interrupt is taken on the next instruction, so
+``mepc`` is the address of the ``wfi`` plus 4.
 
 The final revision adds, with the encodings of the RISC-V scalar cryptography
 extension: ``aes32esi``, ``aes32esmi``, ``aes32dsi``, ``aes32dsmi``
@@ -580,6 +591,12 @@ the count of the cycle in which the instruction issued, so the difference of
 two reads is the number of cycles between their issues. ``mcycle`` counts
 every ``clk`` cycle after ``rst_n``, held or not.
 
+A read of ``minstret``, ``minstreth``, ``instret`` or ``instreth`` returns
+the count before the reading instruction, with every older instruction
+counted. A write of ``minstret`` or ``minstreth`` is done instead of the
+writing instruction's own increment, so the next instruction reads the
+value written.
+
 Traps and interrupts
 --------------------
 
@@ -638,8 +655,9 @@ its target. Writes to ``misa`` and ``mip`` are ignored, and a write to a
 read-only counter (``0xC00`` to ``0xFFF``) is an illegal instruction. ``mret``
 sets MPIE.
 
-Interrupts are taken only between bundles and at barrier instructions, where
-every older slot has completed and no younger one has issued. With several
+Interrupts are taken only between bundles, at barrier instructions other
+than ``wfi`` and at the instruction after a ``wfi``, where every older slot
+has completed and no younger one has issued. With several
 pending and enabled, the lowest ``i`` is taken first. A trap of any kind that
 is taken before the handler of the previous one has executed ``mret`` also
 raises alarm 7.
@@ -869,7 +887,8 @@ summed up here.
      - low
      - no effect
 
-While ``test_mode`` is high the key RAM is never enabled. Every change of
+While ``test_mode`` is high the key RAM is never enabled. A key RAM load in
+test mode returns 0. Every change of
 ``test_mode`` resets both domains, register files included, for at least 8
 ``clk`` cycles. The clear starts about three ``clk`` cycles after the change and is counted
 in ``clk`` cycles, and the ``pclk`` domain is released up to 20 ``clk`` cycles

@@ -187,6 +187,9 @@ A slot is ready when all of the following hold:
 - neither its sources nor its destination are pending in the scoreboard,
 - its unit is free, and for a memory operation no store merge, manager access
   or subordinate relief withholds it,
+- no real instruction is in RD or EX, if the slot is a CSR access, so that
+  every older instruction has left WB and is counted in ``minstret`` when
+  the access reads or writes it in EX,
 - the subordinate holds no code relief (see Arbitration and stores), if the
   slot is a memory operation or a barrier.
 
@@ -482,8 +485,15 @@ other side samples without a qualifier.
   toggle needs at least.
 - After a reset of its domain the ``clk`` side raises a refresh level, and the ``pclk``
   side answers with a full copy. Start requests travel only with copies. A
-  start request written while the ``clk`` domain is in reset is kept and sent
-  with the refresh copy, and a refresh copy after ``rst_n`` alone carries none.
+  start request stays until a copy that carries it is acknowledged. At a
+  ``clk`` reset the request of the copy in flight goes back to pending, and
+  is sent with the refresh copy, if that copy left at most two ``pclk``
+  edges before the edge that shows the reset. Such a copy left after
+  ``rst_n`` fell or less than one ``pclk`` period before, and the ``clk``
+  side needs more than six ``clk`` cycles (49 ns) to commit a copy, so it
+  cannot have acted on it.
+  The request of an older copy is dropped, because that copy may already
+  have started the core.
 - Alarms cross from ``clk`` to ``pclk`` by a four-phase request and
   acknowledge. The pending bits are taken together into the transfer register
   when a request starts, and only the bits taken are cleared, so an event that
@@ -577,7 +587,9 @@ needed. The chain count is frozen between revisions.
   free in the flow's copy of the constraints), and those delay cells count
   in the size.
 - With ``test_mode`` high the internal resets follow the reset pins, so the
-  tester controls them, and the key RAM is never enabled.
+  tester controls them, and the key RAM is never enabled. A key capture
+  then takes 0, because the macro outputs keep the last key word read
+  before the change.
 - Every change of ``test_mode`` clears both domains. Key words left in the
   capture registers and the register files are cleared before shifting, and
   scanned-in state before functional operation, apart from the window noted

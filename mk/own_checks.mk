@@ -3,7 +3,7 @@
 # chain, the four-state reset check, the match between revisions (outline,
 # pins, macros and scan chain count), the layout targets and the antenna
 # rule with the SRAM diodes counted. All but the reset check read the
-# routed database.
+# routed database, and the reset check runs on ECO 2's patched copy.
 OWN_DIR = $(BUILD_DIR)/own
 OWN_STAGE ?= 6_final
 OWN_CHECKS = $(foreach check,scan-shift x-check layout-check antenna-strict,$(addprefix $(check)-,$(REVISIONS))) compare-revisions
@@ -14,7 +14,7 @@ $(addprefix scan-shift-,$(REVISIONS)): scan-shift-%:
 	$(PYTHON) scripts/scan_shift.py --odb $(call final,$*)/$(OWN_STAGE).odb --out $(OWN_DIR)/scan_$* --threads 2
 
 $(addprefix x-check-,$(REVISIONS)): x-check-%:
-	$(PYTHON) scripts/x_check.py --design designs/$*.json --root $(RTL_ROOT) --out $(OWN_DIR)/x_$*
+	$(PYTHON) scripts/x_check.py --design designs/$*_eco2.json --root $(CURDIR) --out $(OWN_DIR)/x_$*
 
 $(addprefix layout-check-,$(REVISIONS)): layout-check-%:
 	$(PYTHON) scripts/check_layout.py --odb $(call final,$*)/$(OWN_STAGE).odb --config flow/$*/config.mk \

@@ -4,11 +4,11 @@ set block [ord::get_db_block]
 # Cells with their names, and the ECO's cells highlighted.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
-select -type Inst -name eco1_* -highlight 0
+select -type Inst -name $::env(IMAGE_PREFIX)_* -highlight 0
 
-# One picture around each group of ECO cells, at most 1600 pixels wide or
-# high.
-foreach {group pattern} {rng {eco1_boot* eco1_seed*} id {eco1_id* eco1_access* eco1_address* eco1_read*}} {
+# One picture around each group of ECO cells (IMAGE_GROUPS, a name and
+# its patterns each), at most 1600 pixels wide or high.
+foreach {group pattern} $::env(IMAGE_GROUPS) {
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
