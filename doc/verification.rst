@@ -68,7 +68,8 @@ alarms     events two cycles apart, each reset alone with alarms pending (DR-6),
 entropy    entropy late and withheld at boot, a reseed that would zero a
            generator (DR-8); from ECO 1 the boot seed cases of section ECO 1
 traps      every trap cause, nested traps, ``malarm``, interrupts inside a run
-           of increments, faults parked behind manager loads, CSR immediates
+           of increments, faults parked behind manager loads, CSR immediates,
+           ``wfi`` ended by an interrupt, exact retired counts
 crypto     every AES-32 and SHA-256 instruction, or illegal-instruction traps
            in the base revision, chosen by the ``ID`` register
 dma        subordinate reads and writes beside a running program, then
@@ -89,7 +90,8 @@ resets     each reset alone in mid-traffic, at its minimum length, both
            writes on both RAMs with ``rst_n`` in the address phase cycle and in
            each cycle of the data phase (DR-32), a manager store and load with
            12 wait states and ``rst_n`` in the address phase cycle and in each
-           wait state (DR-33)
+           wait state (DR-33), key RAM loads in test mode, start requests
+           written around the fall of ``rst_n``
 timing     hold and dummy rates measured against their probabilities, holds at
            rate 8 costing exactly one cycle in eight, two boots giving
            different timing, a reseed equal to generator 1's state, with
@@ -97,6 +99,57 @@ timing     hold and dummy rates measured against their probabilities, holds at
            the order of three ready slots against the pick rule and a model
            of the expander
 =========  ====================================================================
+
+Waits, retired counts, test-mode key loads and start requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These four parts are in ``tb/melrose_tb_mends.svh`` and the cases
+``wakeups`` and ``counters``, beside the locked files. ECO 2's test patch
+(``eco/eco2/tests.patch``) adds the four lines that include and call them,
+in the copy in ``build/eco2/source``, so they run at the end of ``traps``
+and ``resets`` in the bench of ECO 2's levels and not in the locked bench.
+Both cases are written by the model with ECO 2's model patch.
+
+- ``wakeups`` (in ``traps``). Each of 16 rounds enables one ``irq`` line,
+  asks the bench for it with a store to the IRQ register and waits in a
+  ``wfi`` right behind the store, with the ``wfi`` in each slot of a bundle
+  in turn. The bench raises the line a set number of cycles after it sees
+  the request, so that it always rises while the ``wfi`` waits: 6 to 17
+  cycles and then up to 150 with the countermeasures off, and 40 to 150 with
+  them on. The handler writes ``mcause`` and ``mepc`` to NVM, lowers the
+  line and returns, and the round then stores a value from behind the
+  ``wfi``. ``mepc`` must be the ``wfi`` plus 4 (section Instruction set of
+  the interface specification). Two rounds run with ``mstatus.MIE`` clear
+  and must take no trap.
+- ``counters`` (in ``traps``). ``minstret`` and ``instret`` are read 0, 1,
+  2, 3 and 8 independent instructions apart and around a loop, and right
+  after writes of ``minstret``. The upper halves are read just after the
+  lower half has carried, and ``minstreth`` is written just after a carry.
+  The case runs with the countermeasures off and then on, and every value
+  is compared with the model's.
+- Key RAM loads in test mode (in ``resets``). In functional mode the core
+  stores a random word in each key bank and loads both back, so both macro
+  outputs hold key words. After ``test_mode`` rises it loads two other
+  words of the banks, a byte and a half of the key words, and a word that it
+  has just stored, and every load must return 0. With ``test_mode`` low
+  again both key words must read as stored. The two rounds load the banks
+  last in either order.
+- Start requests around ``rst_n`` (in ``resets``). With the core seeded and
+  stopped, a write of ``RUN`` from 0 to 1 ends at a set time from the fall
+  of ``rst_n``, which stays low for 150 ns, and entropy words are offered
+  in every cycle. The program begins with a manager store, so a start shows
+  at the port. The write ends at 52 points from 400 ns before the fall to
+  140 ns after it, every 4.5 ns from 140 to 5 ns before the fall among them.
+  A write that ends after the fall must start the core exactly once after
+  the release. A write 250 ns or more before the fall must start it before
+  the fall and not again. Between the two either outcome is allowed, but a
+  core that started before the fall, by its store or by ``RUNNING`` in a
+  ``STATUS`` read that ends before the release, must not start again.
+
+The model takes the interrupt that ends a ``wfi`` on the next instruction,
+and counts ``minstret`` exactly, writes included, until a data access fault
+leaves the count unknown, since younger slots of the fault's bundle may
+retire.
 
 Results
 -------
@@ -580,6 +633,9 @@ Not covered
 - The power-up rules of both AHB ports (registers unknown until the AHB bus
   reset has run). The bench checks the subordinate from the sixth rising
   ``clk`` edge and the manager from the third cycle of ``rst_n``.
+- A start that ``rst_n`` cuts short before the program's first manager
+  store, while ``RUNNING`` has not been read as 1. The ports do not show
+  it, so a second start after the release cannot be told from a first one.
 - The outcome table for ``rst_n`` after an alarm event (section Alarms) is
   not checked cycle by cycle. ``alarms`` covers ``rst_n`` 0 to 23 cycles
   into a transfer and requires only the next event.

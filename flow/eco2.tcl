@@ -26,6 +26,7 @@ proc matched_net {target} {
 # of its own where the netlist has only the other one.
 proc net_as {target polarity name} {
   lassign [matched_net $target] net found driver
+  set net [tap $net]
   if {$found eq $polarity} {
     return $net
   }
@@ -50,8 +51,65 @@ proc take_loads {net name} {
   return $loads
 }
 
+# A net read by the new gates is taken through a buffer of its own beside
+# its driver, so that the new wires load neither the driver nor its other
+# loads' slew (a register's Q drove 1.8 ns of slew into a scan input
+# without it). One buffer serves every new gate on the net.
+set taps [dict create]
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A net already at the fanout limit of 8 is tapped behind one of its own
+# buffers that has room, or else the tap buffer takes over one of its loads.
+proc tap {net} {
+  if {[dict exists $::taps [$net getName]]} {
+    return [dict get $::taps [$net getName]]
+  }
+  set name [$net getName]
+  if {[load_count $net] >= 8} {
+    set copy {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && [load_count [pin_net $inst X]] < 8} {
+        set copy [pin_net $inst X]
+        break
+      }
+    }
+    if {$copy ne ""} {
+      set net $copy
+    } else {
+      set moved [lindex [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
+        [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]] 0]
+      set shared 1
+    }
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set index [dict size $::taps]
+  set buffered [new_net eco2_tap_$index]
+  add_gate eco2_tap_${index}_buffer sg13g2_buf_4 [$driver getLocation] [dict create A $net X $buffered]
+  if {[info exists shared]} {
+    $moved disconnect
+    $moved connect $buffered
+  }
+  dict set ::taps $name $buffered
+  return $buffered
+}
+
 proc q_net {name} {
-  return [pin_net [find_register $name] Q]
+  return [tap [pin_net [find_register $name] Q]]
 }
 
 proc output_pin {master} {
@@ -79,10 +137,10 @@ foreach slot {0 1 2 3} {
   lappend wfi [q_net "u_issue.slot_wfi\\\[$slot\\\]\$_DFFE_PN0P_"]
 }
 lassign [matched_net interrupt_hold] hold_net hold_polarity hold_driver
-lassign [matched_net wake] wake_net wake_polarity
-if {$hold_polarity ne "inverted" || $wake_polarity ne "inverted"} {
-  error "interrupt_hold and wake are expected as their inverses ($hold_polarity, $wake_polarity)"
+if {$hold_polarity ne "inverted"} {
+  error "interrupt_hold is expected as its inverse"
 }
+set wake_n [net_as wake inverted eco2_wfi_wake_n]
 set location [$hold_driver getLocation]
 set mie [find_register {u_csr.status_mie$_DFFE_PN0P_}]
 
@@ -93,7 +151,7 @@ proc wfi_gate {name master pins} {
   return $net
 }
 
-set request [wfi_gate request sg13g2_nor2b_1 [dict create A $wake_net B_N [pin_net $mie Q]]]
+set request [wfi_gate request sg13g2_nor2b_1 [dict create A $wake_n B_N [tap [pin_net $mie Q]]]]
 set tail_pending [wfi_gate tail_pending sg13g2_and2_1 [dict create A [lindex $pending 2] B [lindex $pending 3]]]
 set after_0 [wfi_gate after_0 sg13g2_and4_1 [dict create A [lindex $wfi 0] B [lindex $pending 1] C $tail_pending \
   D [wfi_gate issued_0 sg13g2_inv_1 [dict create A [lindex $pending 0]]]]]
@@ -144,6 +202,7 @@ odb::dbNet_destroy $busy_net
 # A write of minstret or minstreth (0xB02, 0xB82) clears the writing
 # instruction's retire bit on its way into the memory stage:
 #   counter_write = csr & address & (funct3[1:0] == 1 | rs1 != 0)
+# The execute stage's funct3 register carries the name manager_funct3.
 set retire [find_register {u_lsu.memory_retire$_DFF_PN0_}]
 lappend endpoints "[$retire getName]/D"
 set location [$retire getLocation]
@@ -160,8 +219,11 @@ set address_ones [counter_gate address_ones sg13g2_and4_1 [dict create A [instru
 set address_high [counter_gate address_high sg13g2_nor4_1 [dict create A [instruction 30] B [instruction 26] C [instruction 25] D [instruction 24]]]
 set address_low [counter_gate address_low sg13g2_nor3_1 [dict create A [instruction 23] B [instruction 22] C [instruction 20]]]
 set counter_csr [counter_gate csr sg13g2_and4_1 [dict create A [q_net {u_execute.stage_csr$_DFF_PN0_}] B $address_ones C $address_high D $address_low]]
+proc funct3 {bit} {
+  return [q_net "u_execute.manager_funct3\\\[$bit\\\]\$_DFF_PN0_"]
+}
 set source_zero [counter_gate source_zero sg13g2_nor4_1 [dict create A [instruction 15] B [instruction 16] C [instruction 17] D [instruction 18]]]
-set write_form [counter_gate write_form sg13g2_nor2b_1 [dict create A [instruction 13] B_N [instruction 12]]]
+set write_form [counter_gate write_form sg13g2_nor2b_1 [dict create A [funct3 1] B_N [funct3 0]]]
 set read_form [counter_gate read_form sg13g2_nor2_1 [dict create A [instruction 19] B $write_form]]
 set no_write [counter_gate no_write sg13g2_and2_1 [dict create A $read_form B $source_zero]]
 set counter_write_n [counter_gate write_n sg13g2_nand2b_1 [dict create A_N $no_write B $counter_csr]]
@@ -255,7 +317,8 @@ set last_q [pin_net $last Q]
 set clock [pin_net $last CLK]
 set scan_in [pin_net $last SCD]
 set scan_enable [pin_net $last SCE]
-set apb_reset [pin_net $start RESET_B]
+# The new flops take core_reset_last's reset net, which has room for both.
+set apb_reset [pin_net $last RESET_B]
 set chain_next {}
 set last_loads {}
 foreach iterm [$last_q getITerms] {

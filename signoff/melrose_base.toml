@@ -19,7 +19,8 @@ gds = "$build/melrose_base/results/ihp-sg13g2/melrose_base/$variant/6_final.gds"
 [frozen]
 start = "$build/melrose_base/results/ihp-sg13g2/melrose_base/eco1_drc/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 2 adds gates in free sites and leaves every cell of release 1.2, the clock tree and the pins where they are."
+except = ["u_ctrl.copy_recent[0]$_DFFE_PN0P_", "u_ctrl.copy_recent[1]$_DFFE_PN0P_", "u_ctrl.core_reset_last$_DFF_PN1_", "_46486_"]
+reason = "ECO 2 adds gates in free sites and moves no cell of release 1.2. The start request mend replaces the pclk register core_reset_last by the two registers of copy_recent, which join the pclk tree at its leaf, and the new csr_busy gates replace the one cell that drove it (_46486_)."
 
 # ECO TARGETS
 # The bounds on cells and nets are the changed registers' fan-in cones in
