@@ -1188,6 +1188,107 @@ delay_loop:
     return Case("resets", source)
 
 
+# RETIRED COUNT
+
+def counters():
+    lines = []
+    for counter in ("minstret", "instret"):
+        for gap in (0, 1, 2, 3, 8):
+            lines += [f"    # {counter.upper()} READS {gap} APART"] + ["    nop"] * (gap % 4)
+            lines += [f"    csrr a0, {counter}"] + [f"    addi s{2 + index}, zero, {index}" for index in range(gap)]
+            lines += [f"    csrr a1, {counter}", "    sub a2, a1, a0", dump("a2").rstrip()]
+    source = prologue() + "\n".join(lines) + """
+    # A LOOP BETWEEN READS
+    csrr a0, minstret
+    li t0, 50
+count_loop:
+    addi s2, s2, 1
+    addi t0, t0, -1
+    bnez t0, count_loop
+    csrr a1, minstret
+    sub a2, a1, a0
+""" + dump("a2") + """
+    # WRITES FOLLOWED BY READS
+    li t1, 0x12345678
+    csrw minstret, t1
+    csrr a0, minstret
+    li t1, 0x0BADF00D
+    csrw minstret, t1
+    addi s2, zero, 1
+    csrr a1, instret
+""" + dump("a0", "a1") + """
+    # UPPER HALVES READ AT A CARRY
+    li t0, 7
+    csrw minstreth, t0
+    li t1, -2
+    csrw minstret, t1
+    addi s2, zero, 1
+    addi s3, zero, 2
+    csrr a0, minstreth
+    csrr a1, minstret
+    li t1, -3
+    csrw minstret, t1
+    addi s2, zero, 1
+    addi s3, zero, 2
+    addi s4, zero, 3
+    csrr a2, instreth
+    csrr a3, instret
+""" + dump("a0", "a1", "a2", "a3") + """
+    # UPPER HALF WRITTEN RIGHT AFTER A CARRY
+    li t0, 0x55
+    li t1, -2
+    csrw minstret, t1
+    addi s2, zero, 1
+    addi s3, zero, 2
+    csrw minstreth, t0
+    csrr a0, minstreth
+    csrr a1, instreth
+    csrw minstret, zero
+    csrr a2, minstret
+""" + dump("a0", "a1", "a2") + """
+    j finish
+""" + EPILOGUE
+    return Case("counters", source)
+
+
+# WAIT FOR INTERRUPT
+
+WAKE_HANDLER = """
+.bundle
+wake_handler:
+    csrr t3, mcause
+    csrr t4, mepc
+""" + dump("t3", "t4") + """
+    sw zero, IRQ(tp)
+wake_low:
+    csrr t5, mip
+    bnez t5, wake_low
+    mret
+"""
+
+
+def wakeups():
+    """Each round asks the bench for irq[line], which it raises some cycles later, and waits for it in wfi."""
+    rounds = [(slot, line, True) for slot, line in zip(range(4), (4, 4, 0, 15))] * 4
+    rounds[5] = (1, 4, False)
+    rounds[10] = (2, 9, False)
+    lines = []
+    for number, (slot, line, enabled) in enumerate(rounds):
+        lines += [f"    # ROUND {number}, SLOT {slot}, IRQ {line}, MIE {int(enabled)}",
+                  f"    li t0, {1 << (16 + line):#x}", "    csrw mie, t0",
+                  "    csrsi mstatus, 8" if enabled else "    csrci mstatus, 8",
+                  f"    li t1, {1 << line:#x}", "    .bundle"] + ["    nop"] * ((slot + 3) % 4)
+        lines += ["    sw t1, IRQ(tp)", "    wfi", "    lui a0, 0", f"    addi a0, a0, {100 + number}",
+                  dump("a0").rstrip()]
+        if not enabled:
+            lines += ["    sw zero, IRQ(tp)", f"low_{number}:", "    csrr t5, mip", f"    bnez t5, low_{number}"]
+    source = prologue(handler="wake_handler") + "\n".join(lines) + """
+    csrw mie, zero
+    j finish
+""" + WAKE_HANDLER + EPILOGUE
+    return Case("wakeups", source)
+
+
 # GENERATION
 
 def image_text(words, base):
@@ -1228,7 +1329,8 @@ def build(case):
 def main():
     outputs = {}
     summary = []
-    for builder in (workload, latency, stores, traps, hazards, limits, crypto, dma, resets):
+    for builder in (workload, latency, stores, traps, hazards, limits, crypto, dma, resets, counters,
+                    wakeups):
         case = builder()
         files, machine, estimate = build(case)
         outputs.update(files)

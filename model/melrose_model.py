@@ -283,6 +283,9 @@ class Machine:
         self.irq = 0
         self.in_handler = False
         self.retired = 0
+        self.instret = 0
+        self.instret_written = False
+        self.instret_known = True
         self.writes = []
         self.alarms = []
         self.marks = []
@@ -406,10 +409,14 @@ class Machine:
             return self.irq << 16, False
         if number == MALARM:
             return 0, False
-        if number in (MCYCLE, MINSTRET):
+        if number == MCYCLE:
             return self.retired & MASK, True
-        if number in (MCYCLEH, MINSTRETH):
+        if number == MCYCLEH:
             return self.retired >> 32, True
+        if number == MINSTRET:
+            return self.instret & MASK, not self.instret_known
+        if number == MINSTRETH:
+            return self.instret >> 32, not self.instret_known
         if number in COUNTER_COPIES:
             return self.csr_read(COUNTER_COPIES[number])
         if number in ID_REGISTERS:
@@ -431,6 +438,12 @@ class Machine:
             self.mcause = value
         elif number == MTVAL:
             self.mtval = value
+        elif number == MINSTRET:
+            self.instret = (self.instret & ~MASK) | value
+            self.instret_written = True
+        elif number == MINSTRETH:
+            self.instret = (value << 32) | (self.instret & MASK)
+            self.instret_written = True
         elif number == MALARM:
             if value:
                 self.alarms.append(ALARM_SOFTWARE)
@@ -442,6 +455,9 @@ class Machine:
             self.alarms.append(ALARM_NESTED)
         if cause in CAUSE_ALARMS:
             self.alarms.append(CAUSE_ALARMS[cause])
+        # Younger slots of a data access fault's bundle may retire in the core, so minstret is no longer exact.
+        if CAUSE_LOAD_MISALIGNED <= cause <= CAUSE_STORE_FAULT:
+            self.instret_known = False
         self.statistics["traps"] += 1
         self.mepc = epc & ~3 & MASK
         self.mcause = cause
@@ -483,7 +499,8 @@ class Machine:
         word = self.code[pc]
         instruction = decode(word, self.crypto)
 
-        if self.new_bundle or instruction.name in BARRIERS:
+        # A wfi is no interrupt point. The interrupt that ends its wait is taken on the next instruction.
+        if instruction.name != "wfi" and (self.new_bundle or instruction.name in BARRIERS):
             line = self.pending_interrupt()
             if line is not None:
                 self.take_trap(CAUSE_INTERRUPT | (16 + line), 0, pc)
@@ -497,6 +514,9 @@ class Machine:
             return
         self.write(destination, value, taint)
         self.retired += 1
+        if not self.instret_written:
+            self.instret = (self.instret + 1) & ((1 << 64) - 1)
+        self.instret_written = False
         self.statistics["instructions"] += 1
         if self.trace:
             shown = f"x{destination}={self.registers[destination]:08x}" if destination else ""
@@ -504,7 +524,7 @@ class Machine:
         if next_pc != pc + 4:
             self.new_bundle = True
             self.statistics["taken"] += 1
-        elif next_pc % 16 == 0:
+        elif next_pc % 16 == 0 or instruction.name == "wfi":
             self.new_bundle = True
         self.pc = next_pc & MASK
 

@@ -144,6 +144,53 @@ class TrapRules(unittest.TestCase):
         machine = self.run_body("li a0, 1\n beq a0, zero, 2\n sw zero, 0(tp)")
         self.assertEqual(machine.statistics["traps"], 0)
 
+    def test_wfi_ended_by_enabled_interrupt_completes(self):
+        body = "li t1, 1 << 20\n csrw mie, t1\n csrsi mstatus, 8\n li t1, 1 << 4\n sw t1, 4(tp)\n wait: wfi\n nop"
+        machine = self.run_body(body)
+        self.assertEqual(machine.registers[15], model.CAUSE_INTERRUPT | 20)
+        self.assertEqual(machine.registers[17], asm.assemble(self.HANDLER + body).symbols["wait"] + 4)
+
+    def test_wfi_with_mie_clear_takes_no_trap(self):
+        machine = self.run_body("li t1, 1 << 20\n csrw mie, t1\n li t1, 1 << 4\n sw t1, 4(tp)\n wfi\n"
+                                "li a0, 9\n sw zero, 0(tp)")
+        self.assertEqual((machine.registers[10], machine.statistics["traps"]), (9, 0))
+
+
+class Counters(unittest.TestCase):
+    def run_program(self, body):
+        machine = model.Machine(asm.assemble("li tp, 0x30000000\n" + body + "\n sw zero, 0(tp)").image("code"))
+        machine.run()
+        return machine
+
+    def test_read_counts_every_older_instruction(self):
+        machine = self.run_program("csrr a0, minstret\n" + "addi s2, zero, 1\n" * 8 + "csrr a1, instret\n"
+                                   "sub a2, a1, a0\n sw a2, 4(tp)")
+        self.assertEqual(machine.registers[12], 9)
+        self.assertEqual(machine.writes[0][2], 9)
+
+    def test_write_replaces_the_increment(self):
+        machine = self.run_program("li t1, 0x12345678\n addi s2, zero, 1\n csrw minstret, t1\n csrr a0, minstret\n"
+                                   "li t1, 7\n csrw minstreth, t1\n csrr a1, minstreth")
+        self.assertEqual(machine.registers[10:12], [0x1234_5678, 7])
+
+    def test_high_half_takes_the_carry_of_older_instructions(self):
+        machine = self.run_program("li t1, -2\n csrw minstret, t1\n csrw minstreth, zero\n nop\n nop\n"
+                                   "csrr a0, minstreth")
+        self.assertEqual(machine.registers[10], 1)
+
+    def test_data_fault_leaves_count_unknown(self):
+        machine = model.Machine(asm.assemble("""
+            li tp, 0x30000000
+            la t0, handler
+            csrw mtvec, t0
+            lw t1, 0x100(zero)
+        handler:
+            csrr a0, minstret
+            sw a0, 4(tp)
+        """).image("code"))
+        with self.assertRaises(model.ModelError):
+            machine.run()
+
 
 class Crypto(unittest.TestCase):
     def test_sbox_entries(self):

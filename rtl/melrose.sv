@@ -748,7 +748,6 @@ module melrose (
   logic        execute_subword_store;
   logic        execute_barrier;
   logic        execute_divide;
-  logic        execute_csr;
 
   melrose_execute u_execute (
     .clk                      (clk),
@@ -895,8 +894,7 @@ module melrose (
     .execute_memory           (execute_memory),
     .execute_subword_store    (execute_subword_store),
     .execute_barrier          (execute_barrier),
-    .execute_divide           (execute_divide),
-    .execute_csr              (execute_csr)
+    .execute_divide           (execute_divide)
   );
 
   always_comb begin
@@ -1099,12 +1097,15 @@ module melrose (
   // until no load or store ahead of it can still turn into a manager access.
   // Code relief holds back every instruction that can redirect, so that the
   // subordinate finds a cycle in which fetch does not need the code RAM.
+  // A CSR access waits until RD and EX are empty. By the time it reaches EX
+  // every older instruction has then left writeback and been counted in
+  // minstret.
   assign issue_block = read_barrier || execute_barrier || manager_block || result_waiting;
   assign memory_block = mem_relief || code_relief || read_subword_store || execute_subword_store || merge_busy;
   assign memory_busy = read_memory || execute_memory || memory_pending;
   assign barrier_block = read_memory || execute_memory || code_relief;
   assign divide_busy = read_divide || execute_divide || divider_busy;
-  assign csr_busy = read_csr || execute_csr;
+  assign csr_busy = read_valid || execute_valid;
   assign pipeline_empty = !read_valid && !execute_valid && !stages_busy && !divider_busy;
 
   // CSR AND TRAPS

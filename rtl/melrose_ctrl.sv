@@ -189,7 +189,7 @@ module melrose_ctrl (
   logic        refresh_request;       // from the clk half
   logic        copy_ack;              // from the clk half
   logic        start_pending;
-  logic        core_reset_last;
+  logic [1:0]  copy_recent;           // counts down from the launch of a copy
   logic        copy_launch;
   logic        copy_shuffle;
   logic [3:0]  copy_dummy_k;
@@ -225,11 +225,9 @@ module melrose_ctrl (
       copy_ack_seen <= 1'b0;
       copy_needed <= 1'b1;
       start_pending <= 1'b0;
-      core_reset_last <= 1'b1;
+      copy_recent <= 2'd0;
       copy_start <= 1'b0;
     end else begin
-      core_reset_last <= core_reset_for_pclk;
-
       if (core_reset_for_pclk) begin
         copy_request <= 1'b0;
         copy_ack_seen <= 1'b0;
@@ -244,12 +242,23 @@ module melrose_ctrl (
         end
       end
 
-      // A start request made before the clk reset was seen dies with it. One
-      // made while the clk domain is in reset waits for the refresh copy.
+      if (copy_launch) begin
+        copy_recent <= 2'd3;
+      end else if (copy_recent != 2'd0) begin
+        copy_recent <= copy_recent - 2'd1;
+      end
+
+      // A start request stays until a copy that carries it is acknowledged.
+      // A clk reset clears the copy in flight, and its request becomes pending
+      // again if the copy left at most two edges before the reset was seen.
+      // The clk side needs six clk cycles to commit a copy, more than one pclk
+      // period, so it cannot have acted on such a copy before rst_n fell. An
+      // older copy may have started the core already, and its request is
+      // dropped so that it never starts the core twice.
       if (start_write) begin
         start_pending <= 1'b1;
-      end else if (core_reset_for_pclk && !core_reset_last) begin
-        start_pending <= 1'b0;
+      end else if (core_reset_for_pclk && copy_start && (copy_recent != 2'd0)) begin
+        start_pending <= 1'b1;
       end else if (copy_launch) begin
         start_pending <= 1'b0;
       end

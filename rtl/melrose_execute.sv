@@ -157,8 +157,7 @@ module melrose_execute (
   output logic        execute_memory,
   output logic        execute_subword_store,
   output logic        execute_barrier,
-  output logic        execute_divide,
-  output logic        execute_csr
+  output logic        execute_divide
 );
 
   // STAGE REGISTER
@@ -578,6 +577,12 @@ module melrose_execute (
   assign csr_write = (stage_funct3[1:0] == 2'd1) || (stage_instruction[19:15] != 5'd0);
   assign csr_commit = real_fire && stage_csr && !stage_csr_illegal;
 
+  // A write of minstret or minstreth is done instead of the writing
+  // instruction's own increment, so that instruction is not counted.
+  logic counter_write;
+
+  assign counter_write = stage_csr && csr_write && ((csr_address == 12'hB02) || (csr_address == 12'hB82));
+
   // TRAPS
   always_comb begin
     trap_interrupt = 1'b0;
@@ -803,7 +808,7 @@ module melrose_execute (
 
   assign next_valid = fire;
   assign next_dummy = stage_dummy;
-  assign next_retire = real_fire && !trap_valid && !park;
+  assign next_retire = real_fire && !trap_valid && !park && !counter_write;
   assign next_rd = stage_rd;
   assign next_write = stage_write_rd && (stage_dummy || stays_in_pipe);
   assign next_value_ready = !stage_load && !stage_multiply && !stage_aes;
@@ -825,6 +830,5 @@ module melrose_execute (
   assign execute_subword_store = execute_valid && stage_store && (stage_funct3[1:0] != 2'd2);
   assign execute_barrier = execute_valid && stage_barrier;
   assign execute_divide = execute_valid && stage_divide;
-  assign execute_csr = execute_valid && stage_csr;
 
 endmodule

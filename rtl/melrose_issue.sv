@@ -194,8 +194,14 @@ module melrose_issue (
 
   // INTERRUPT POINT
   // Interrupts are taken before the oldest unissued slot when it starts a
-  // bundle or is a barrier, once every older instruction has completed.
+  // bundle, follows a wfi or is a barrier, once every older instruction has
+  // completed. A wfi is never a point, so the interrupt that ends its wait
+  // is taken after it. The slot after an issued wfi is a point until a
+  // later slot issues. Nothing behind the wfi issues before it, because a
+  // wfi is a barrier.
   logic [1:0] oldest_slot;
+  logic       oldest_wfi;
+  logic       after_wfi;
   logic       interrupt_point;
   logic       interrupt_hold;
   logic       interrupt_now;
@@ -209,7 +215,11 @@ module melrose_issue (
     end
   end
 
-  assign interrupt_point = (slot_pending != 4'd0) && (window_fresh || slot_barrier[oldest_slot]);
+  assign oldest_wfi = slot_wfi[oldest_slot];
+  assign after_wfi = (slot_wfi[0] && !slot_pending[0] && (slot_pending[3:1] == 3'b111))
+    || (slot_wfi[1] && !slot_pending[1] && (slot_pending[3:2] == 2'b11))
+    || (slot_wfi[2] && !slot_pending[2] && slot_pending[3]);
+  assign interrupt_point = (slot_pending != 4'd0) && (window_fresh || slot_barrier[oldest_slot] || after_wfi) && !oldest_wfi;
   assign interrupt_hold = interrupt_request && interrupt_point;
   assign interrupt_now = interrupt_hold && pipeline_empty && !stall && !issue_block;
 

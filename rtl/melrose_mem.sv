@@ -263,6 +263,9 @@ module melrose_mem (
   end
 
   // CORE CAPTURE REGISTERS
+  // A key capture takes 0 while test_mode is high. The key macro outputs
+  // still hold the last word read in functional mode, and the clear at the
+  // change of test_mode does not reach them.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_rdata <= '0;
@@ -274,7 +277,7 @@ module melrose_mem (
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (core_capture[4 + bank]) begin
-          core_rdata[4 + bank] <= key_dout[bank];
+          core_rdata[4 + bank] <= test_mode ? 32'd0 : key_dout[bank];
         end
       end
     end
