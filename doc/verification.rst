@@ -104,11 +104,11 @@ Waits, retired counts, test-mode key loads and start requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These four parts are in ``tb/melrose_tb_mends.svh`` and the cases
-``wakeups`` and ``counters``, beside the locked files. ECO 2's test patch
-(``eco/eco2/tests.patch``) adds the four lines that include and call them,
-in the copy in ``build/eco2/source``, so they run at the end of ``traps``
-and ``resets`` in the bench of ECO 2's levels and not in the locked bench.
-Both cases are written by the model with ECO 2's model patch.
+``wakeups`` and ``counters``. ``tb/melrose_tb.sv`` includes the file;
+``traps`` calls ``wakeup_case`` and ``counter_case`` before its last alarm
+checks, and ``resets`` calls ``test_mode_key_loads`` and
+``start_request_sweep`` after the resets program. Both cases are written by
+the model (``python3 model/gen_cases.py``).
 
 - ``wakeups`` (in ``traps``). Each of 16 rounds enables one ``irq`` line,
   asks the bench for it with a store to the IRQ register and waits in a
@@ -592,11 +592,11 @@ Survivors (17, 95 and 100), and the gate simulation passed in the sign-off
 of runs r19 and r20. ``entropy`` passed on ten seeds and ``timing`` on
 three more.
 
-With the tests merged into the testbench, we ran ``signoff run
-signoff/melrose_NAME.toml --only lock,design,bench,mutants,coverage`` on
-both revisions, on the sources of commit ``fc96a07``. The later commits up
-to the retirement of the ECO levels leave the RTL, the testbench, the cases
-and the configurations as they are.
+The sources of commit ``aa50974`` are release 1.2's with the four mends of
+section Waits, retired counts, test-mode key loads and start requests, and
+the testbench is the locked one, which runs their tests. On them we ran
+``signoff run signoff/melrose_NAME.toml --only
+lock,design,bench,mutants,coverage`` on both revisions.
 
 =============================  ==============  ==============
 figure                         base            final
@@ -604,17 +604,20 @@ figure                         base            final
 lock and design                pass            pass
 bench items passing            16 of 16        16 of 16
 IPC, taken branch, load use    1000, 5, 3      1000, 5, 3
-lines covered                  99.94 %         99.94 %
+workload cycles                48,980          48,980
+lines covered                  99.94 %         99.95 %
 branches covered               99.84 %         99.85 %
 mutants caught, all modules    29 of 30        29 of 30
 control mutants caught         18 of 20        18 of 20
-survivors                      17, 95, 100     17, 95, 100
-RTL simulation time            3.56 s          3.70 s
+survivors                      17, 96, 101     17, 96, 101
+RTL simulation time            10.00 s         9.22 s
 =============================  ==============  ==============
 
-These are release 1.2's figures. The gate simulation has not run on the
-merged RTL, because it needs a routed database, which the release 1.3 flow
-has not built yet.
+The survivors are those of section Survivors, which the command now
+numbers 17, 96 and 101. The workload takes 61 cycles fewer than on release
+1.2 (49,041). The gate simulation of these sources runs only on a routed
+database, so on this line it waits for release 1.3. ECO 2's levels on the
+release line run it on the same RTL.
 
 Known misses
 ~~~~~~~~~~~~
@@ -629,6 +632,21 @@ Known misses
   cannot zero it). An earlier version of this note also said that no alarm 5
   pulse is seen with all-zero boot words, which was wrong for the same
   reason. Both runs now check the rule (section Boot seed check).
+- Releases 1.0 to 1.2 carry four defects that their bench did not test. A
+  ``wfi`` ended by an enabled interrupt returns to the ``wfi`` (``mepc``
+  is its own address), a counter read misses the two older instructions in
+  the memory and writeback stages and a counter write is followed by their
+  increments, a key RAM load in test mode returns the last key word read in
+  functional mode, and a start request written in the first ``pclk`` cycles
+  after ``rst_n`` falls is lost. These sources mend all four. On release
+  1.2's RTL the locked bench fails ``traps`` at the ``wfi`` (``mepc``
+  0x40 where 0x44 is expected) and ``resets`` at the first key RAM load in
+  test mode (the key word where 0 is expected) on both revisions. Each run
+  stops at its first error. With only the ``wfi`` and key capture mends in
+  release 1.2's RTL, ``traps`` fails at the first counter read (1 where 2
+  is expected) and ``resets`` at a start request written 3.7 ns after the
+  fall of ``rst_n`` (no start after the release), on the base revision
+  (``runs/r22_tests_on_1.2.txt``).
 - No other miss open. ``resets`` failed on the RTL of commit ``412b771`` on both
   revisions, on DR-31, DR-32 and DR-33 (table above), and passes since the
   port changes of commit ``9203ac2``; the sign-off runs of r10 to r13 pass

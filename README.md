@@ -11,25 +11,37 @@ instructions.
 Release 1.2 (design inputs of commit `cd978a1`, run r20) is the
 signed-off state of both revisions. It is release 1.1 with ECO 1, the fix
 of the boot seed defect, made as a late change on release 1.1's closing
-databases and judged by ECO levels of its own. One `make signoff` from a
-clean checkout of `cd978a1` rebuilt release 1.1's closing databases,
-applied ECO 1 to both revisions and ended with `MAKE SIGNOFF PASSED`, with
-`SIGNOFF PASS` on all four levels, and `signoff run --release` passes on
-both ECO levels with the lock compared. Release notes: `doc/release.rst`.
+databases. One `make signoff` from a clean checkout of `cd978a1` ended with
+`MAKE SIGNOFF PASSED`, and `signoff run --release` passes on both ECO
+levels with the lock compared. Release notes: `doc/release.rst`.
+
+Release 1.2 carries four RTL defects that show at the ports: a `wfi`
+ended by an enabled interrupt returns to the `wfi`, a counter read misses
+the two instructions still in the pipeline and a write is followed by
+their increments, a key word read before a change of `test_mode` is
+returned by key RAM loads in test mode, and a start request written in the
+first `pclk` cycles after `rst_n` falls is lost. ECO 2 mends all four as a
+late change on release 1.2's closing databases. It is release 1.2.1, made
+on the release line, whose commits the main line holds as the second parent
+of its merges of `release-1.2-eco2`. There `make signoff` rebuilds release
+1.1's and 1.2's closing databases from their scripts, applies ECO 2 and
+judges it at each revision's own level with the locked limits. Its release run,
+`make signoff` on a clean checkout of the release line's commit `834043b`
+(r22), had not ended at this commit, so release 1.2.1 is not declared.
 
 The main line is on its way to release 1.3, a new implementation of both
-revisions in the same floorplan with a balanced `clk` tree and spare cells.
-ECO 1 is merged into the sources, the ECO levels are retired, and `ID`
-keeps release 1.2's values. The new tree and the spare cells are in the
-flow and have been built on placement in the trials of r21
-(`runs/r21_clock_tree_trials.rst`). Release 1.3 has not been routed and
-signed off yet, so release 1.2 (`cd978a1`, r20) stays the signed-off state
-until it has.
+revisions in the same floorplan with a balanced `clk` tree and spare cells
+(trials of r21, `runs/r21_clock_tree_trials.rst`). Its sources are release
+1.2's with ECO 2's four mends (`aa50974`), and its testbench is the locked
+one, which runs their tests. ECO 2's patches, stage and net finder stay in
+the tree (`eco/eco2/`, `flow/eco2.tcl`, `flow/eco2.targets`,
+`scripts/eco_find.py`) outside this line's build and CI, and run at the
+release line's commit `834043b`. Release 1.3 has not been routed or
+signed off.
 
-Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect: a
-generator offered four zero seed words at boot keeps its reset state,
-`SEEDED` still rises, and the core starts with that generator on the same
-sequence on every boot (review row DR-39 against DR-8). Use release 1.2.
+Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect
+(review row DR-39 against DR-8), and releases up to 1.2 the four defects
+above. Use release 1.2 until release 1.2.1 is declared.
 
 | base, r18 | final, r18 |
 |---|---|
@@ -188,13 +200,17 @@ Main line after release 1.2, towards release 1.3:
   stopped, and the final revision ran past 17,000 iterations at an
   overflow of 0.34 to 0.38. Stopped at 0.19, the repair after placement
   inserted 1,200 and 1,213 buffers (+0.6 %), as r18's 1,134 on the base.
-- `signoff run signoff/melrose_REV.toml --only
-  lock,design,bench,mutants,coverage` on the merged sources: all five
-  checks pass on both revisions (`SIGNOFF PARTIAL`, as for any `--only`
-  run), at release 1.2's figures: bench 16 of 16 (IPC 1000 permille,
-  taken branch 5, load use 3 cycles), mutants 29 of 30 and 18 of 20,
-  coverage 99.94 % of lines and 99.84 % (base) or 99.85 % (final) of
-  branches (`doc/verification.rst`, section Boot seed check).
+- `aa50974` applies ECO 2's RTL and model patches once to `rtl/` and
+  `model/`, and copies the locked testbench, which now runs the tests of
+  the four mends in `traps` and `resets`. `signoff lock` passes, and
+  `signoff run signoff/melrose_REV.toml --only
+  lock,design,bench,mutants,coverage` passes all five checks on both
+  revisions (`SIGNOFF PARTIAL`, as for any `--only` run): bench 16 of 16
+  (IPC 1000 permille, taken branch 5, load use 3 cycles), mutants 29 of 30
+  and 18 of 20, coverage 99.94 % (base) or 99.95 % (final) of lines and
+  99.84 % or 99.85 % of branches (`doc/verification.rst`, section Boot
+  seed check). On release 1.2's RTL the same bench fails `traps` and
+  `resets` on both revisions (`runs/r22_tests_on_1.2.txt`).
 - CI (`.ci/run` with an empty build folder and HOME, `NUM_CORES=6`): on
   `5d2c6cb` it was stopped after 34 minutes with 4 of 5 steps passed and
   the final revision's placement still running (see Open). CI now places
