@@ -104,11 +104,11 @@ Waits, retired counts, test-mode key loads and start requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These four parts are in ``tb/melrose_tb_mends.svh`` and the cases
-``wakeups`` and ``counters``, beside the locked files. ECO 2's test patch
-(``eco/eco2/tests.patch``) adds the four lines that include and call them,
-in the copy in ``build/eco2/source``, so they run at the end of ``traps``
-and ``resets`` in the bench of ECO 2's levels and not in the locked bench.
-Both cases are written by the model with ECO 2's model patch.
+``wakeups`` and ``counters``. ``tb/melrose_tb.sv`` includes the file;
+``traps`` calls ``wakeup_case`` and ``counter_case`` before its last alarm
+checks, and ``resets`` calls ``test_mode_key_loads`` and
+``start_request_sweep`` after the resets program. Both cases are written by
+the model with ECO 2's model patch, in the copy in ``build/eco2/source``.
 
 - ``wakeups`` (in ``traps``). Each of 16 rounds enables one ``irq`` line,
   asks the bench for it with a store to the IRQ register and waits in a

@@ -141,5 +141,6 @@ module melrose_tb;
   `include "melrose_tb_checks.svh"
   `include "melrose_tb_drivers.svh"
   `include "melrose_tb_tests.svh"
+  `include "melrose_tb_mends.svh"
 
 endmodule

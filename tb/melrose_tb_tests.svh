@@ -227,6 +227,8 @@
     manager.max_wait = 3;
     run_case("traps", 100000);
     bench_programs();
+    wakeup_case();
+    counter_case();
     final_alarm_checks();
   endtask
 
@@ -1500,6 +1502,8 @@
 
     // the resets program: rst_n alone and presetn alone in mid-run
     resets_case();
+    test_mode_key_loads();
+    start_request_sweep();
     note($sformatf("subordinate transfers ended ERROR by rst_n: %0d waiting at its fall, %0d with the address at A1 or A2, %0d from A3 to R4",
                    dma_reset_errors[0], dma_reset_errors[1], dma_reset_errors[2]));
     final_alarm_checks();
