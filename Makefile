@@ -250,7 +250,34 @@ drc_level = $(or $(DRC_LEVEL),$(1))
 drc_out = $(BUILD_DIR)/signoff_drc/$(call drc_level,$(1))
 drc_variant = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(2)
 drc_status = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["drc"]["status"])'
+
+# A database that is a released one, byte for byte, is copied without a
+# deck run: release 1.1's (eco_fix, views dated by c61c585) and release
+# 1.2's (eco1, dated by a2db1c3) passed the sign-off deck in r20, and the
+# deck takes 66 minutes. The GDS is dated as the release's views were and
+# compared with the release manifest's checksum (doc/release.rst).
+RELEASED_GDS = \
+  melrose_base:eco_fix:c61c585:ee4ef23067addccdb6749b74cf4997dbc457d0610147cc191686637e059665ff \
+  melrose_final:eco_fix:c61c585:4fdc7b479a441e7962939cbbc646fcf79b9c7a501a936a727ce14a04003a3770 \
+  melrose_base:eco1:a2db1c3:003a7146155cdee889038d2c0fc27535d1633a20e71d0f908bc672f8707558da \
+  melrose_final:eco1:a2db1c3:118c4b0b23825f6f1f2e0d2b746fedae7074853b39673cacf22eb5aafcfb9818
+released_gds = $(filter $(1):$(2):%,$(RELEASED_GDS))
+released_copy = $(BUILD_DIR)/signoff_drc/$(1)_$(2)_released.gds
+
 $(addprefix drc-round-,$(REVISIONS)): drc-round-%:
+	$(if $(call released_gds,$*,$(DRC_FROM)),\
+	  mkdir -p $(BUILD_DIR)/signoff_drc && cp $(call drc_variant,$*,$(DRC_FROM))/6_final.gds $(call released_copy,$*,$(DRC_FROM)) && \
+	  $(PYTHON) scripts/view_dates.py --epoch $$(git log -1 --format=%ct $(word 3,$(subst :, ,$(call released_gds,$*,$(DRC_FROM))))) \
+	    $(call released_copy,$*,$(DRC_FROM)) && \
+	  if [ "$$(sha256sum <$(call released_copy,$*,$(DRC_FROM)) | cut -d' ' -f1)" = $(word 4,$(subst :, ,$(call released_gds,$*,$(DRC_FROM)))) ]; then \
+	    echo "$(DRC_FROM) of $* is the released database: no deck run"; rm $(call released_copy,$*,$(DRC_FROM)); \
+	    rm -rf $(call drc_variant,$*,$(DRC_TO)) && cp -a $(call drc_variant,$*,$(DRC_FROM)) $(call drc_variant,$*,$(DRC_TO)); \
+	  else \
+	    echo "$(DRC_FROM) of $* differs from the released database"; $(MAKE) --no-print-directory drc-deck-$*; \
+	  fi,\
+	  $(MAKE) --no-print-directory drc-deck-$*)
+
+$(addprefix drc-deck-,$(REVISIONS)): drc-deck-%:
 	-signoff run signoff/$(call drc_level,$*).toml --only drc,parasitics -D build=$(BUILD_DIR) -D variant=$(DRC_FROM) --out $(call drc_out,$*)
 	status=$$($(drc_status) $(call drc_out,$*)/report.json) || exit 1; \
 	echo "sign-off DRC of $(DRC_FROM): $$status"; \
