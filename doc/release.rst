@@ -8,10 +8,13 @@ Release 1.3 will be a new implementation of both revisions in release 1.2's
 floorplan, with a balanced ``clk`` tree and spare cells. It has not been
 built yet, and release 1.2 stays the signed-off state until it is.
 
-Its sources carry release 1.2's function. ECO 1's RTL, model and test
+Its sources carry release 1.2.1's function. ECO 1's RTL, model and test
 patches are applied once to ``rtl/``, ``model/`` and ``tb/`` (``fc96a07``),
-so the testbench equals the locked one, and the ECO levels and ECO 1's stage
-leave the main line (``18ff6a7``). ``ID`` keeps release 1.2's values.
+and ECO 2's RTL and model patches to ``rtl/`` and ``model/`` (``aa50974``).
+The testbench equals the locked one, which runs the tests of both ECOs.
+The ECO levels leave the main line (``18ff6a7``), and the ECOs' patches and
+stages stay in the tree outside its build (section Release 1.2.1). ``ID``
+keeps release 1.2's values.
 
 Release 1.2
 -----------

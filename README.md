@@ -281,8 +281,12 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   `build/NAME/REV`, `eco-cone-REV` writes the ECO's bounds
   (`scripts/eco_cone.py`), and `eco-nets-REV` lists the cells and nets
   that the ECO's flow variant `NAME` changed against the closing database
-  (`scripts/eco_nets.py`). ECO 1's stage script, levels and targets are in
-  release 1.2's commit `cd978a1`.
+  (`scripts/eco_nets.py`). ECO 1's and ECO 2's patches, stages and make
+  files (`eco/`, `flow/eco1.tcl`, `flow/eco2.tcl`, `flow/eco2.targets`,
+  `flow/eco_image.tcl`, `mk/eco1.mk`, `mk/eco2.mk`, `scripts/eco_find.py`)
+  are kept outside this line's build and CI. They run at the release line's
+  commit `834043b`, whose `make signoff` builds releases 1.1, 1.2 and
+  1.2.1.
 - Earlier releases rebuild from their own commits, in a checkout with no
   lock beside it, because the lock now holds the merged testbench, which
   no earlier release's testbench equals. The sign-off's lock check is then
@@ -306,5 +310,6 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `scripts/` | the own checks (floorplan and layout, scan shift, four-state reset, revision comparison, hand-off read-back), timing correlation and wire calibration |
 | `signoff/` | sign-off configuration per revision, shared setup, locked limits, pending items |
 | `designs/` | design files of both revisions |
+| `eco/` | ECO 1's and ECO 2's RTL and model patches, merged into `rtl/` and `model/`, kept for the release line |
 | `doc/` | plan, interface, design review, integration and verification notes |
 | `runs/` | run table and run records |
