@@ -12,7 +12,10 @@ of those changes found outside them. The clock tree of release 1.1 (plan,
 Clock tree cells) was reviewed in the same way, which gave DR-35 to DR-38.
 DR-39 is the boot seed defect of release 1.1, which leaves DR-8's failing
 case open for a zero boot seed. Its fix, ECO 1 (plan, Expander and Late
-changes), was reviewed in the same way, which gave ECO1-1 to ECO1-5.
+changes), was reviewed in the same way, which gave ECO1-1 to ECO1-5. DR-40 to
+DR-43 are four defects of release 1.2 at the ports, and ECO2-1 to ECO2-3
+the faults of ECO 2's stage (release 1.2.1) that its development runs
+found.
 
 Every row names the bench run or the flow or sign-off run that shows the fix.
 Bench runs are named by their ``+test`` argument.
@@ -418,3 +421,81 @@ spacing of one cycle in eight, 226 AHB pins on the north edge, the 1.6 to 1
 outline and its fit, the utilization definition, the vertical channel capacity
 through row B (about 220 routes against 375 tracks), the power grid at about
 25 mA, and the port budgets with registered boundaries.
+   * - DR-40
+     - ``wfi`` with ``mstatus.MIE`` set, and the enabled interrupt that ends
+       the wait. The ``wfi`` is a barrier, so it is an interrupt point, and
+       in the cycle in which ``wake`` rises the interrupt is taken in front
+       of it. ``mepc`` is the ``wfi`` itself, and after ``mret`` the core
+       waits again.
+     - serious
+     - A ``wfi`` is never an interrupt point. A wait that an enabled
+       interrupt ends completes the ``wfi``, and the interrupt is taken on
+       the next instruction (``mepc`` = pc + 4).
+     - bench run ``traps``, case ``wakeups`` (16 rounds, the ``wfi`` in each
+       slot, ``MIE`` set and clear), failing on release 1.2's RTL
+       (``runs/r22_tests_on_1.2.txt``)
+   * - DR-41
+     - ``csrr minstret`` right behind other instructions. The CSR reads and
+       writes ``retired_count`` in EX while retirements are counted in WB, so
+       a read misses up to two older instructions and a write is followed
+       by their increments. ``minstreth``, ``instret`` and ``instreth``
+       share the cause.
+     - serious
+     - A CSR instruction issues only once the read and execute stages are
+       empty, so every older instruction has been counted when it reaches
+       EX, and a write of ``minstret`` or ``minstreth`` replaces the
+       writer's own increment.
+     - bench run ``traps``, case ``counters`` (reads 0 to 8 instructions
+       apart, around a loop and after writes, upper halves at a carry, with
+       the countermeasures off and on), failing on release 1.2's RTL
+   * - DR-42
+     - A key word read in functional mode, then ``test_mode`` raised. The
+       macro output keeps the word, and the next key capture, from a core
+       load or a scan capture cycle, copies it into a scan flop.
+     - serious
+     - No key capture takes a macro output while ``test_mode`` is high: a
+       key RAM load in test mode returns 0.
+     - bench run ``resets``, key RAM loads in test mode (both banks, word,
+       half and byte, either bank last), failing on release 1.2's RTL
+   * - DR-43
+     - ``RUN`` written 34 to 62 ns after ``rst_n`` falls. The ``pclk`` side
+       clears the request at the first edge at which it sees the core reset,
+       and the reset also clears a copy that the ``clk`` side never
+       acknowledged, so the core never starts.
+     - serious
+     - A request stays until a copy that carries it has been acknowledged.
+       The reset clears the copy in flight, and its request is pending again
+       if that copy left at most two ``pclk`` edges before the reset was
+       seen. The ``clk`` side needs six cycles to commit a copy, so it cannot
+       have acted on it. An older copy may have started the core, and its
+       request is dropped, so the core never starts twice.
+     - bench run ``resets``, start request sweep (writes from before the
+       fall to after the release, entropy in every cycle), failing on
+       release 1.2's RTL
+   * - ECO2-1
+     - The routed netlist keeps register names only, so the nets between
+       registers that the mends must change cannot be found by name.
+     - serious
+     - ``scripts/eco_find.py`` finds each net by its function over register
+       outputs (``flow/eco2.targets``) and fails unless exactly one net
+       matches.
+     - ECO stage of run r22 on both revisions, and ``equiv`` and ``rtl``
+       of its sign-off
+   * - ECO2-2
+     - A new gate hung on a register output or a net at the fanout limit of
+       8. A long new branch on the ``wake`` net gave -1.13 ns of setup and
+       1.8 ns of slew at a scan input in a development run.
+     - serious
+     - Every net that the ECO reads goes through one ``sg13g2_buf_4`` tap
+       beside its driver. At 8 loads the tap hangs behind a buffer of the
+       net with room, or else takes over one load.
+     - sign-off ``slack`` and ``electrical`` of run r22
+   * - ECO2-3
+     - The start request mend needs two new ``pclk`` registers, which would
+       be flops in no chain and sinks on no tree.
+     - serious
+     - They are scan flops spliced into their domain's chain, on the leaf
+       and reset net of the register that they replace
+       (``core_reset_last``), and the frozen ``clock_tree`` item lists them
+       with the cells that they replace.
+     - scan shift simulation and the frozen check of run r22
