@@ -8,7 +8,7 @@ melrose_base,bench_mix_start_ns,81522
 melrose_base,cell_area_um2,811525
 melrose_base,core_area_um2,2.63932e+06
 melrose_base,die_area_um2,2.704e+06
-melrose_base,excepted_endpoints,606
+melrose_base,excepted_endpoints,608
 melrose_base,exceptions,17
 melrose_base,hold_slack_ns,0.027624
 melrose_base,max_delays_ns,39.444
@@ -46,7 +46,7 @@ melrose_final,bench_mix_start_ns,81522
 melrose_final,cell_area_um2,871906
 melrose_final,core_area_um2,2.63932e+06
 melrose_final,die_area_um2,2.704e+06
-melrose_final,excepted_endpoints,602
+melrose_final,excepted_endpoints,604
 melrose_final,exceptions,17
 melrose_final,hold_slack_ns,0.030604
 melrose_final,max_delays_ns,39.444
