@@ -1,45 +1,102 @@
 Melrose-CPU release notes
 =========================
 
-Release 1.2 (in progress, not signed off)
------------------------------------------
+Release 1.2.1
+-------------
 
-Release 1.2 is ECO 1, the boot seed check, made on release 1.1's closing
-databases of both revisions (plan, Expander and Late changes; interface,
-Boot seed check). Release 1.1 carries the defect: a generator offered four
-zero boot words keeps its reset state, ``SEEDED`` still rises and the core
-starts with that generator on a fixed sequence (review row DR-39 against
-DR-8).
+Release 1.2.1 is release 1.2 with ECO 2, which mends four RTL defects of
+release 1.2 as a late change on its closing databases of both revisions
+(review rows DR-40 to DR-43; interface, Instruction set, CSRs, Resets and
+test mode, and Settings crossing and the run bit):
 
-- ``eco/eco1/`` holds the RTL, test and model patches, which make applies
-  to a copy in ``build/eco1/source``. Release 1.1's RTL, bench, constraints
-  and flow scripts are unchanged, and ``make`` still rebuilds its closing
-  databases.
-- ``flow/eco1.tcl`` adds 14 gates on the final revision and 15 on the base
-  in front of the five registers whose next state changes, moves no start
+- a ``wfi`` ended by an enabled interrupt completes, and the interrupt is
+  taken on the next instruction (``mepc`` = pc + 4);
+- a counter read counts every older instruction, and a write replaces the
+  writer's own increment;
+- a key RAM load in test mode returns 0;
+- a start request written around the fall of ``rst_n`` is kept until a
+  copy that carries it is acknowledged, and starts the core once.
+
+ECO 2's RTL and model patches (``eco/eco2/``) are applied after ECO 1's to
+a copy in the build folder, and its tests are in the locked testbench.
+``flow/eco2.tcl`` adds 151 cells on the base and 152 on the final in free
+sites at nets that ``scripts/eco_find.py`` finds by their function,
+removes two, moves no start cell and puts the two new ``pclk`` scan flops
+on the leaf, reset net and chain of the register that they replace. Each
+revision's own level judges the ECO 2 database with the locked limits, a
+``[frozen]`` table on release 1.2's database and the ECO's goals. ``ID``
+keeps release 1.2's values (``0x4D43_0102`` and ``0x4D43_0103``).
+
+Run r22 (``runs/r22_release_1.2.1.rst``), ``make signoff NUM_CORES=6
+SIGNOFF_ARGS=--release`` on a clean checkout of the release line's commit
+``834043b`` with the lock beside it, rebuilt release 1.1's and 1.2's
+databases (their GDS equal the releases' manifests), applied ECO 2 and
+ended after 320 minutes with ``MAKE SIGNOFF FAILED``: 30 checks passed on
+each revision and ``record`` failed on the excepted endpoints alone (608
+and 604, recorded as 606 and 602), which the two new scan flops raise.
+Own checks, hand-off read-back and the revision comparisons passed. After
+that figure was recorded (``2bfab4c``), ``signoff run --release`` on r22's
+databases, with the lock compared::
+
+  SIGNOFF PASS melrose_base: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS melrose_final: 31 passed; not applicable: rebuilt, levels, faults
+
+That run read the patched copy of another checkout of the line, which
+equals r22's copy file for file (``diff -r``).
+
+Setup slack is +0.149 ns (base) and +0.121 ns (final), hold +0.028 and
++0.031 ns, utilization 51.4 % and 55.2 %, power over the workload 60.364
+and 64.848 mW, and static IR drop 0.155 % and 0.218 %. The release line's
+commits and ECO 2's scripts are kept on the main line, whose sources carry
+the mends directly.
+
+Release 1.2
+-----------
+
+Release 1.2 is the design state of commit ``cd978a1``: release 1.1 with
+ECO 1, the boot seed check, made on release 1.1's closing databases of
+both revisions (plan, Expander and Late changes; interface, Boot seed
+check). Release 1.1 carries the defect: a generator offered four zero boot
+words keeps its reset state, ``SEEDED`` still rises and the core starts
+with that generator on a fixed sequence (review row DR-39 against DR-8).
+
+- The RTL, test and model changes are patches, which make applies to a
+  copy of the sources in the build folder. Release 1.1's RTL, bench,
+  constraints and flow scripts are unchanged, and ``make`` still rebuilds
+  its closing databases.
+- The ECO stage adds 14 gates on the final revision and 15 on the base in
+  front of the five registers whose next state changes, moves no start
   cell and leaves the clock tree as it is.
-- Levels ``melrose_base_eco1`` and ``melrose_final_eco1`` judge the result,
-  with the revisions' locked limits, a ``[frozen]`` table on release 1.1's
-  closing database and the ECO's own goals.
+- Two ECO levels, one for each revision, judge the result, with the
+  revisions' locked limits, a ``[frozen]`` table on release 1.1's closing
+  database and the ECO's own goals.
 - ``ID`` reads ``0x4D43_0102`` (base) and ``0x4D43_0103`` (final).
 
-Release 1.2 is not declared. Run r19 (``runs/r19_eco1.rst``) made the ECO
-on r18's closing databases with the committed targets and signed off both
-ECO levels, but the release run, ``make signoff`` from a clean checkout as
-one command, which rebuilds release 1.1's databases and applies ECO 1 to
-both, has not been made.
+The patches, the stage script, the ECO levels and their make targets are
+in commit ``cd978a1``. The main line has merged ECO 1 into its sources
+instead.
 
-Run r19 on r18's closing databases::
+Run r20 (``runs/r20_release_1.2.rst``), ``make signoff NUM_CORES=6
+SIGNOFF_ARGS=--record`` from a clean checkout of ``cd978a1`` with the lock
+beside it, rebuilt release 1.1's closing databases, applied ECO 1 to both
+revisions and ended with ``MAKE SIGNOFF PASSED`` after 333 minutes::
 
-  SIGNOFF PASS melrose_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   SIGNOFF PASS melrose_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  HAND-OFF CHECK PASSED      (four times)
+  REVISION COMPARISON PASSED (four times)
+  MAKE SIGNOFF PASSED
 
-and ``signoff run --release`` on the ECO databases (``eco1_drc``), with the
-lock compared and r19's recorded figures in ``runs/signoff.csv``::
+``signoff run --release`` on the ECO databases (``eco1_drc``), with the
+lock compared and r20's recorded figures in ``runs/signoff.csv``::
 
-  SIGNOFF PASS melrose_base_eco1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS melrose_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS melrose_base_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+The rebuilt release 1.1 databases are r18's and the ECO databases r19's,
+byte for byte (``runs/r19_eco1.rst`` has the ECO's development run).
 Setup and hold slack are those of release 1.1 (+0.141 and +0.028 ns on the
 base, +0.090 and +0.031 ns on the final), since no new cell lies on a
 critical path. The base fills 51.3 % (811,685 um2) and the final 55.1 %
@@ -48,18 +105,22 @@ critical path. The base fills 51.3 % (811,685 um2) and the final 55.1 %
 ports, pins, pin order, outline, clock tree or placement, and the ECO adds
 15 cells and one diode on the base and 14 cells on the final, removes
 none, and routes 50 nets again on each, within the bounds taken from the
-resynthesis (``runs/r19_eco1.rst``).
+resynthesis. The clock reports on the ECO databases read release 1.1's
+``clk`` spread (0.355 and 0.627 ns) and SRAM branch offset (0.831 and
+0.814 ns).
 
-Views of ECO 1
-~~~~~~~~~~~~~~
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
 
-The views that ``make handoff-REV_eco1`` wrote from r19's ECO databases,
-and that ``make check-handoff-REV_eco1`` read back (``HAND-OFF CHECK
-PASSED`` on both). Their GDS and SPEF are dated by ``a2db1c3``, the last
-commit of the ECO levels' design inputs, so a build from any commit with
-the same inputs should reproduce them. No rebuild has been compared yet.
+The views that the ECO levels' hand-off targets wrote from the ECO
+databases and read back (``HAND-OFF CHECK PASSED`` on both). Their GDS and SPEF are dated by ``a2db1c3``, the last commit of
+the ECO levels' design inputs. Run r19 wrote them first, from a checkout
+after ``68d4044``; run r20 wrote them again from its clean checkout of
+``cd978a1`` (manifest lines ``design inputs of a2db1c3, built at
+cd978a1``), and both revisions' manifests are equal to r19's in all 16
+lines, GDS and SPEF included.
 
-Base revision (manifest line: ``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
+Base revision (r19's manifest line: ``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
 
 ======================  ========  ================================================================
 file                    bytes     sha256
@@ -82,7 +143,7 @@ melrose_func_fast.sdc   158824    696d60a431d9742bacdc9071eb34b8f6f539f97ffdea8c
 melrose_shift_fast.sdc  159447    db2e309d0c5a741fb8ab6df8a514f1fef4ab4ee3df071c44b51b43b7a1c575e6
 ======================  ========  ================================================================
 
-Final revision (manifest line: ``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
+Final revision (r19's manifest line: ``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco1_drc/6_final.odb, design inputs of a2db1c3, built at 68d4044-dirty``):
 
 ======================  ========  ================================================================
 file                    bytes     sha256
@@ -105,6 +166,20 @@ melrose_func_fast.sdc   163356    e02b30a8749c1cc752ca44267a0d5ff2de7fb9f12b60f1
 melrose_shift_fast.sdc  164005    f8f78ed4472700422e711a905fd5fd252b0b259e550e0e18d2ecab6dfb7ff7e3
 ======================  ========  ================================================================
 
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 builds from its own commit, in a checkout with no lock beside
+it: ``git worktree add ../releases/melrose-1.2 cd978a1``, then ``make
+signoff`` in that folder. The lock now holds the merged testbench, which
+differs from release 1.2's in ``tb/melrose_tb_drivers.svh``,
+``tb/melrose_tb_entropy.sv`` and ``tb/melrose_tb_tests.svh``, so a
+checkout of ``cd978a1`` with the lock beside it fails the lock check.
+Without it, that check is not applicable and the others run as in r20. We
+ran ``signoff lock`` in a clone of ``cd978a1`` both ways (``LOCK FAIL``
+on those three files, and ``LOCK N/A``). The rebuild itself has not been
+run again since r20.
+
 View dates
 ~~~~~~~~~~
 
@@ -115,7 +190,9 @@ patches and design file). For release 1.1's databases that commit is
 ``c61c585``, so a build of release 1.1's views from any later commit with
 the same inputs reproduces the manifests of release 1.1 below. Release 1.1
 itself dated the views by the build commit, so from its own checkout the
-manifests reproduce from ``c61c585`` only.
+manifests reproduce from ``c61c585`` only. Run r20 built release 1.1's
+views from ``cd978a1`` and both revisions' manifests equal release 1.1's
+in all 16 lines.
 
 Release 1.1
 -----------
@@ -339,9 +416,10 @@ Open after 1.1
 Rebuilding release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 builds from its own commit with the tools named in the README:
-``git worktree add ../melrose-1.0 2d101ed``, then ``make signoff`` in that
-folder. Its GDS and SPEF views carry the time they were written, so a
+Release 1.0 builds from its own commit with the tools named in the README,
+in a checkout with no lock beside it, as release 1.2 does:
+``git worktree add ../releases/melrose-1.0 2d101ed``, then ``make signoff``
+in that folder. Its GDS and SPEF views carry the time they were written, so a
 rebuild gives other checksums for ``melrose.gds`` and the three SPEF files
 at the same sizes, while the other views match the manifests below byte
 for byte. ``make compare-release`` in a later checkout builds 1.0's

@@ -671,3 +671,99 @@ that the run did not reach.
      - 52,580
      - 872,053 um2, 55.1 %
      - ``r19_eco1.rst``
+   * - r20
+     - base
+     - cd978a1
+     - release 1.2, release 1.1 part: ``make signoff`` from a clean checkout (MAKE SIGNOFF PASSED, 333 min): closing database the same file as r18's, views equal to release 1.1's manifest (16 of 16), sign-off with the lock compared: SIGNOFF PASS (29 passed)
+     - +0.141
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 47,481
+     - 811,525 um2, 51.2 %
+     - ``r20_release_1.2.rst``
+   * - r20
+     - final
+     - cd978a1
+     - release 1.2, release 1.1 part: same command, closing database the same file as r18's, views equal to release 1.1's manifest (16 of 16), sign-off: SIGNOFF PASS (29 passed)
+     - +0.090
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 52,566
+     - 871,906 um2, 55.1 %
+     - ``r20_release_1.2.rst``
+   * - r20
+     - base ECO 1
+     - cd978a1
+     - release 1.2: same command, ECO 1 (database the same file as r19's: 15 gates and one diode, 50 nets routed again, no cell moved), DRC marker round (deck clean, ``eco1_drc`` is ``eco1``), sign-off of ``melrose_base_eco1``: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS (31 passed)
+     - +0.141
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 47,497
+     - 811,685 um2, 51.3 %
+     - ``r20_release_1.2.rst``
+   * - r20
+     - final ECO 1
+     - cd978a1
+     - release 1.2: same command, ECO 1 (database the same file as r19's: 14 gates, 50 nets routed again, no cell moved), DRC marker round (deck clean, ``eco1_drc`` is ``eco1``), sign-off of ``melrose_final_eco1``: SIGNOFF PASS (30 passed); ``--release``: SIGNOFF PASS (31 passed)
+     - +0.090
+     - 0
+     - +0.031
+     - -
+     - 0
+     - 52,580
+     - 872,053 um2, 55.1 %
+     - ``r20_release_1.2.rst``
+   * - r21
+     - base
+     - 536eeaf
+     - release 1.3 trial 3 of the clock tree on placement (merged sources, placement stopped at an overflow of 0.19): 42 regions, top tree of 11 stages, tap balance, no leaf pad, ``clk`` spread 0.236 ns, 99 spare groups; figures of the flow at the end of the clock tree stage
+     - -1.000
+     - -
+     - +0.031
+     - -
+     - -
+     - 47,227
+     - 812,416 um2, 51.3 %
+     - ``r21_clock_tree_trials.rst``
+   * - r21
+     - final
+     - 536eeaf
+     - release 1.3 trial 3 of the clock tree on placement: 44 regions, top tree of 12 stages, tap balance, no leaf pad, ``clk`` spread 0.267 ns, 99 spare groups; figures of the flow at the end of the clock tree stage
+     - -0.505
+     - -
+     - +0.036
+     - -
+     - -
+     - 50,954
+     - 856,856 um2, 54.1 %
+     - ``r21_clock_tree_trials.rst``
+   * - r22
+     - base
+     - 834043b
+     - release 1.2.1: ECO 2 on release 1.2's rebuilt closing database (``make signoff`` on a clean checkout); 151 cells added, 2 removed, 360 nets routed again; sign-off 30 passed, record failed on the excepted endpoints, then ``--release`` after recording them
+     - +0.149
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 151 added
+     - 813,325 um2, 51.4 %
+     - ``r22_release_1.2.1.rst``
+   * - r22
+     - final
+     - 834043b
+     - release 1.2.1: ECO 2 on release 1.2's rebuilt closing database; 152 cells added, 2 removed, 364 nets routed again; sign-off as the base
+     - +0.121
+     - 0
+     - +0.031
+     - -
+     - 0
+     - 152 added
+     - 873,688 um2, 55.2 %
+     - ``r22_release_1.2.1.rst``

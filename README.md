@@ -8,132 +8,111 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions.
 
-Release 1.1 (commit `c61c585`, run r18) is the signed-off state of both
-revisions: `SIGNOFF PASS` from one `make signoff` on a clean checkout, and
-`signoff run --release` passing on both closing databases. Release 1.1
-carries one known defect, the boot seed defect: a generator offered four
-zero seed words at boot keeps its reset state, `SEEDED` still rises, and
-the core starts with that generator on the same sequence on every boot
-(review row DR-39 against DR-8). Release notes: `doc/release.rst`.
+This is the release line of release 1.2.1. Release 1.2.1 is release 1.2
+with ECO 2, which mends four RTL defects of release 1.2 as a late change on
+its closing databases:
 
-Release 1.2 is ECO 1, the fix of that defect as a late change on release
-1.1's closing databases (`eco/eco1/`, `flow/eco1.tcl`, levels
-`melrose_base_eco1` and `melrose_final_eco1`). Run r19 made it on r18's
-closing databases with the committed targets and signed off both ECO
-levels. Release 1.2 is not declared: its release run, `make signoff` from
-a clean checkout as one command, has not been made.
+- a `wfi` ended by an enabled interrupt returned to the `wfi`, where the
+  interrupt must be taken on the next instruction;
+- a counter read missed the two older instructions still in the memory and
+  writeback stages, and a counter write was followed by their increments;
+- a key RAM load in test mode returned the last key word read in
+  functional mode, where it must return 0;
+- a start request written in the first `pclk` cycles after `rst_n` falls
+  was lost.
 
-| base, r18 | final, r18 |
+We made release 1.2.1 in run r22 (`runs/r22_release_1.2.1.rst`).
+`make signoff` on a clean checkout of `834043b` rebuilt release 1.1's and
+1.2's closing databases, applied ECO 2 and judged it on both revisions.
+All checks passed there but `record`, whose excepted-endpoint count rose
+by the two new scan flops. After that figure was recorded (`2bfab4c`),
+`signoff run --release` on r22's databases, with the lock compared, gave
+`SIGNOFF PASS` on both revisions (31 passed).
+
+Release 1.2 (commit `cd978a1`, run r20) carries these four defects, and
+release 1.1 (commit `c61c585`, run r18) also the boot seed defect (review
+row DR-39 against DR-8). Release notes: `doc/release.rst`.
+
+| ECO 2 cells, base (r22) | ECO 2 cells, final (r22) |
 |---|---|
-| ![base revision, r18](runs/img/r18_base_routed.png) | ![final revision, r18](runs/img/r18_final_routed.png) |
-
-| ECO 1 cells, base (r19) | ECO 1 cells, final (r19) |
-|---|---|
-| ![base, ID gates](runs/img/r19_base_eco1_id.png) | ![final, ID gates](runs/img/r19_final_eco1_id.png) |
+| ![base, wfi gates](runs/img/r22_base_eco2_wfi.png) | ![final, wfi gates](runs/img/r22_final_eco2_wfi.png) |
+| ![base, key capture gates](runs/img/r22_base_eco2_key.png) | ![final, key capture gates](runs/img/r22_final_eco2_key.png) |
 
 ## Targets and results
 
-Release 1.1's figures come from r18 (`make signoff` on a clean checkout of
-`c61c585`) and the `--release` runs on r18's closing databases. ECO 1's
-figures come from r19: the ECO targets on r18's closing databases (the
-stage of `a2db1c3` on the base; on the final revision that of `2f36ece`,
-which `a2db1c3` changes only for the base), sign-off of each ECO level with `--record`, and
-`signoff run --release` with the lock compared. Release 1.0's figures
-(r13) are in `doc/release.rst`.
+Release 1.2.1's figures come from r22: `make signoff NUM_CORES=6
+SIGNOFF_ARGS=--release` on a clean checkout of `834043b` with the lock
+beside it. Release 1.2's come from r20 (`make signoff` on a clean checkout
+of `cd978a1`, then `--release` on its ECO databases).
 
-| target | specification | base 1.1 (r18) | final 1.1 (r18) | base ECO 1 (r19) | final ECO 1 (r19) |
+| target | specification | base 1.2 (r20) | final 1.2 (r20) | base 1.2.1 (r22) | final 1.2.1 (r22) |
 |---|---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.141 ns | +0.090 ns | +0.141 ns | +0.090 ns |
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.141 ns | +0.090 ns | +0.149 ns | +0.121 ns |
 | hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.028 ns | +0.031 ns | +0.028 ns | +0.031 ns |
 | transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | none over |
 | clock checks (pin slew, port skew) | pass | pass | pass | pass | pass |
-| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 | 1000 |
-| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 | 5 |
-| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 | 3 |
-| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) |
-| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | not measured | not measured |
-| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | not measured | not measured |
-| static IR drop per rail | <= 3 % | 0.15 % | 0.22 % | 0.15 % | 0.22 % |
-| power over the workload, typical | not above 1.1 plus the new cells | 60.4 mW | 64.9 mW | 60.385 mW (at most 60.39) | 64.88 mW (at most 64.89) |
+| throughput, independent code, countermeasures off | 1000 permille | 1000 | 1000 | 1000 | 1000 |
+| taken branch to first issue of target | <= 5 cycles | 5 | 5 | 5 | 5 |
+| load to dependent issue | <= 4 cycles | 3 | 3 | 3 | 3 |
+| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) | 51.4 % (813,325 um2) | 55.2 % (873,688 um2) |
+| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | 0.832 ns | 0.814 ns |
+| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | 0.355 ns, open | 0.626 ns, open |
+| static IR drop per rail | <= 1 % for the block | 0.15 % | 0.22 % | 0.155 % | 0.218 % |
+| power over the workload, typical | not above 1.2 plus the new cells | 60.385 mW | 64.880 mW | 60.364 mW (at most 60.41) | 64.848 mW (at most 64.90) |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 |
 | line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | 99.94 % / 99.85 % |
-| cells added / removed / moved, nets routed again (ECO goals) | within the resynthesis bounds, moved 0 | - | - | 15 / 0 / 0, 50 (bounds 282 / 272 / 0, 771) | 14 / 0 / 0, 50 (bounds 291 / 281 / 0, 789) |
-| `ID` | new value from 1.2 | 0x4D43_0100 | 0x4D43_0101 | 0x4D43_0102 | 0x4D43_0103 |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (30 passed) | PASS (30 passed) |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (31 passed) | PASS (31 passed) |
+| cells added / removed / moved, nets routed again (ECO goals) | within the resynthesis bounds, moved 0 | 15 / 0 / 0, 50 | 14 / 0 / 0, 50 | 151 / 2 / 0, 360 (bounds 2565 / 2450 / 0, 6314) | 152 / 2 / 0, 364 (bounds 5232 / 4960 / 0, 12293) |
+| `ID` | unchanged from 1.2 | 0x4D43_0102 | 0x4D43_0103 | 0x4D43_0102 | 0x4D43_0103 |
+| release verdict (`signoff run --release`, lock compared) | SIGNOFF PASS | PASS (31 passed) | PASS (31 passed) | PASS (31 passed) | PASS (31 passed) |
 
 Utilization and cell area are the layout check's. The two rows marked plan
 are budgets of the plan (sections Clocks and Budgets), which the sign-off
-command does not judge; the ECO leaves the clock tree as it is (frozen
-item `clock_tree` passes) and r19 did not run the clock reports. Power is
+command does not judge; ECO 2 moves no clock cell (frozen item
+`clock_tree`) and the clock reports of r22 read the figures above. Power is
 the sign-off power check's over the workload. Run records:
-`runs/r18_release_run.rst`, `runs/r19_eco1.rst`.
+`runs/r20_release_1.2.rst`, `runs/r22_release_1.2.1.rst`.
 
 ## Status
 
-Release 1.1's figures come from commit `c61c585` (r18), ECO 1's from
-r19 on r18's closing databases (flow of `a2db1c3`). After it, `68d4044`
-changes which files date release 1.1's views, and later commits change
-documents, run records and `runs/signoff.csv` only.
+Release 1.2.1's figures come from r22 (commit `834043b`) and the
+`--release` runs on its databases at `2bfab4c`. The commits after
+`834043b` change `runs/signoff.csv`, documents and run records only.
 
 Closed:
 
-- Release 1.1: `make signoff` from a clean checkout of `c61c585` (r18, 174
-  minutes at 6 threads a revision) ended with `MAKE SIGNOFF PASSED`, both
-  revisions at `SIGNOFF PASS` (28 passed), own checks, hand-off read-back
-  and revision comparison passed. `signoff run --release` on both closing
-  databases, with the lock compared: `SIGNOFF PASS` (30 passed) on both.
-- ECO 1 on both revisions (r19): the RTL, test and model patches, the ECO
-  stage and its levels. On the final revision `SIGNOFF PASS` (30 passed,
-  with `--record`) and `signoff run --release` `SIGNOFF PASS` (31 passed,
-  lock compared), scan shift, four-state reset (patched RTL), layout and
-  strict antenna checks, hand-off views read back; the same on the base
-  revision (30 and 31 passed). The revision comparison passes between the
-  two ECO databases and each against its release 1.1 database.
-- ECO 1's test patch fails on release 1.1's RTL in the cases of the defect
-  (`runs/r19_eco1_tests_on_1.1.txt`) and passes on the patched RTL, in the
-  gate simulation and with coverage and mutants at the revisions' bars.
-- Utilization within its band on both revisions (51.2 % and 55.1 %), power
-  not above release 1.0's (60.4 against 78.5 mW, 64.9 against 85.5 mW).
-- Area accounting of release 1.0 and 1.1 by class and inserting step
-  (`scripts/area_accounting.py`, `runs/r14_area_recovery.rst`, tables in
-  `doc/release.rst`).
-- Hand-off GDS and SPEF carry the time of the last commit that changed
-  their design inputs, so that a build from any commit with the same
-  inputs reproduces the manifest (release 1.1's views date by `c61c585`).
-- CI: `.ci/run` passed 9 of 9 on a fresh clone of `ac69fd0` with an empty
-  HOME in 19.3 minutes (`NUM_CORES=6`), with the ECO levels'
-  `lock,design,bench` and `--early` on the patched copy's synthesized
-  netlist (earlier on `653b0ce`: 9 of 9 in 24.5 minutes beside the r19
-  runs).
+- ECO 2 on both revisions (r22): the RTL and model patches, the stage
+  (151 and 152 cells added, 2 removed, none moved, 360 and 364 nets routed
+  again, within the resynthesis bounds), sign-off with the locked limits,
+  the frozen table and the ECO goals, gate simulation, coverage and mutants
+  at the bars, DRC and LVS clean, own checks, hand-off read-back and the
+  comparisons with release 1.2.
+- The tests of the four mends are in the locked testbench, fail on
+  release 1.2's RTL (`runs/r22_tests_on_1.2.txt`) and pass on the patched
+  RTL and in the gate simulation.
+- The rebuilt release 1.1 and 1.2 databases have the GDS checksums of
+  their releases' manifests on both revisions.
+- Release 1.2 (r20) and release 1.1 (r18) as before (`doc/release.rst`).
 
 Open:
 
-- Release 1.2 is not declared. `make signoff` from a clean checkout, which
-  rebuilds release 1.1's closing databases and applies ECO 1 to both
-  revisions as one command, has not been run, and the hand-off manifests
-  of release 1.2 are not yet shown to reproduce from a rebuild.
-- `signoff run --early` on the ECO levels' synthesized netlist judges the
-  scan port false paths although their chains are not stitched yet; a
-  `tool:` row in `signoff/pending` covers it, and the revisions' early runs
-  on placed databases check the same constraint files.
-- The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) in
-  r18 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
-  1.0). Sign-off's slack, port skew and clock-pin slew pass.
-- The candidates that the accounting left untaken (transition margin,
-  shared tie cells, downsizing off the critical paths) are listed with
-  their figures in `runs/r14_area_recovery.rst`.
-- The flow's stock final report prints a static IR drop of 10 to 20 %
-  against the sign-off's 0.15 to 0.22 %, from OpenSTA's propagated default
-  activity (`runs/r13_ir_activity_probe.tcl`, examined in r13).
-- The repair round's own trim of the SRAM branch is measured before it
-  routes the SRAM clock nets again, so the last-violation round has to
-  correct it. A step at the branch root moves the offset by 0.16 to
-  0.25 ns, against a range 0.2 ns wide.
-- The four-state reset check runs on the RTL only. On a netlist it reports
-  X on the subordinate's response registers and one scan output, which
-  have no reset by design.
+- r22's `make signoff` ended with `MAKE SIGNOFF FAILED` on the record
+  alone. The release verdict comes from a second `--release` run on the
+  same databases after the record, not from one command.
+- `ID` keeps release 1.2's values, so software cannot tell 1.2.1 from 1.2.
+- The hand-off views of release 1.2.1 were written and read back in r22,
+  but no second build has shown that their manifest reproduces.
+- The `clk` register spread is 0.355 ns (base) and 0.626 ns (final)
+  against the plan's budget of 0.30 ns. Sign-off's slack, port skew and
+  clock-pin slew pass.
+- Hold slack at fast is +0.028 and +0.031 ns: it passes, with little
+  room for skew that an integration adds.
+- The final revision carries release 1.1's 2,028 skew pads.
+- `signoff/pending` still has the `tool:` row of `--early` on the ECO 1
+  levels, which this line no longer has.
+- The four-state reset check runs on the patched RTL only. On a netlist
+  it reports X on the subordinate's response registers and one scan
+  output, which have no reset by design.
 
 ## Tools
 
@@ -145,69 +124,63 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Use
 
 - Test command, as CI runs it: `make ci`.
+- `make signoff` checks that 25 GB are free under the build folder, builds
+  both revisions side by side from synthesis to release 1.1's closing
+  database, applies ECO 1 (release 1.2) and ECO 2 (release 1.2.1), then
+  runs the sign-off command on each revision's ECO 2 database, writes and
+  reads back the hand-off views, reports the clock trees, runs the own
+  checks and compares the revisions and each ECO 2 database with release
+  1.2's. It ends with `MAKE SIGNOFF PASSED` or `MAKE SIGNOFF FAILED`, and
+  took 320 minutes in r22 on 6 threads a revision. `SIGNOFF_ARGS`
+  passes options to the sign-off runs (`--release`, `--record`).
 - Flow stages of a revision (`melrose_base` or `melrose_final`): `make
   synth-REV`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `gds-`, then
-  `eco-REV`, the post-route repair on the sign-off command's extraction
-  (variant `eco`), `eco-fix-REV`, the last-violation round on the
-  extraction of that result (variant `eco_fix`), and `drc-round-REV`, the
-  sign-off DRC of that database with the nets at its markers routed again
-  where it has any (variant `eco_drc`, the closing database).
-  `handoff-REV` (or `make handoff` for both) writes the hand-off views (GDS,
-  LEF, Liberty, SPEF and the SDC of each mode at three corners, netlists with
-  and without supplies, and a manifest) from it into `build/REV/handoff/`, and
-  `check-handoff-REV` reads them back. `make compare-revisions` compares the
-  two revisions' outline, pins, macros and scan chains. Results land under
-  `build/REV/`.
-- `make signoff` checks that 25 GB are free under the build folder, builds
-  both revisions side by side from synthesis through the three closing
-  rounds, then runs the sign-off command on each closing database, writes
-  and reads back the hand-off views, reports the clock trees and runs the
-  own checks, and compares the revisions. It ends with `MAKE SIGNOFF
-  PASSED` or `MAKE SIGNOFF FAILED`, and takes three to four hours (228 minutes in r13, 174 in r18)
-  on 6 threads a revision. `make integration-tables RUN=NAME` then writes
-  the generated tables of `doc/integration.rst`.
-- `make compare-release` (`RELEASE_REF`, default `2d101ed`) builds that
-  release through placement and scan stitching under the build folder and
-  compares its outline, pins, macros and scan chain count with this
-  build's closing databases.
-- `python3 scripts/area_accounting.py --results
-  build/REV/results/ihp-sg13g2/REV --power
-  build/signoff/REV/power/instances.tsv` counts a build's cell area and
-  power by class and by the step that inserted each cell.
-  `python3 scripts/area_compare.py --labels A B A.txt B.txt` sets two of
-  its outputs side by side, as in the tables of `doc/release.rst`.
-- Release 1.0 rebuilds from its commit in a work tree of its own:
-  `git worktree add ../melrose-1.0 2d101ed`, then `make signoff` there.
-  Its GDS and SPEF views carry the time they were written, so those two
-  checksums differ from its manifest on a rebuild.
-- ECO 1 (`mk/eco1.mk`): `make eco1-source` copies `rtl tb tests model`
-  into `build/eco1/source` and applies `eco/eco1/*.patch`;
-  `eco1-synth-REV` synthesizes the copy; `eco1-cone-REV` writes the ECO's
-  bounds (`scripts/eco_cone.py`); `eco1-REV` runs `flow/eco1.tcl` on the
-  closing database (variant `eco1`) and lists the cells and nets it
-  changed (`scripts/eco_nets.py`); `eco1-drc-REV` is the DRC marker round
-  (variant `eco1_drc`); `signoff-REV_eco1`, `handoff-REV_eco1`,
-  `check-handoff-REV_eco1`, the own checks `scan-shift-`, `x-check-`,
-  `layout-check-`, `antenna-strict-REV_eco1`, `compare-revisions-eco1`
-  and `eco1-image-REV` follow, and `closing-REV_eco1` runs them all.
-  `make signoff` runs ECO 1 on both revisions after their closing.
-- Release 1.1 builds from its own commit: `git worktree add ../melrose-1.1
-  c61c585`, then `make signoff` there.
-- Bench programs: `python3 model/gen_cases.py` regenerates `tests/cases/`.
+  `eco-REV` (post-route repair, variant `eco`), `eco-fix-REV`
+  (last-violation round, variant `eco_fix`) and `drc-round-REV` (variant
+  `eco_drc`, release 1.1's closing database). The DRC marker round runs
+  the sign-off deck and routes the nets at its markers again where it has
+  any. A database whose GDS equals a released one (release 1.1's
+  `eco_fix`, release 1.2's `eco1`, checksums in the `Makefile`) is copied
+  without a deck run, since r20 ran the deck on those databases.
+- ECO 1 (`mk/eco1.mk`): `make eco1-source` copies `rtl tb tests model` into
+  `build/eco1/source` and applies `eco/eco1/*.patch`, `eco1-synth-REV`
+  synthesizes it, `eco1-REV` runs `flow/eco1.tcl` on release 1.1's closing
+  database (variant `eco1`), and `eco1-drc-REV` is its DRC marker round
+  (variant `eco1_drc`, release 1.2's closing database). `make
+  database-REV` runs the post-route rounds and ECO 1 in order.
+- ECO 2 (`mk/eco2.mk`): `make eco2-source` applies `eco/eco1/*.patch` and
+  `eco/eco2/*.patch` to a copy in `build/eco2/source`, `eco2-synth-REV`
+  synthesizes it, `eco2-cone-REV` writes the ECO's bounds
+  (`scripts/eco_cone.py`), `eco2-REV` finds the nets that the ECO changes by
+  their function (`scripts/eco_find.py`, `flow/eco2.targets`), runs
+  `flow/eco2.tcl` on release 1.2's closing database (variant `eco2`) and
+  lists the cells and nets that it changed (`scripts/eco_nets.py`), and
+  `eco2-drc-REV` is its DRC marker round (variant `eco2_drc`, release
+  1.2.1's closing database). `eco2-image-REV` draws the ECO's cells, and
+  `make compare-release-1.2` compares each ECO 2 database with release
+  1.2's. `closing-REV` runs all of a revision's steps and its checks.
+- `signoff-REV`, `handoff-REV`, `check-handoff-REV`, `clock-report-REV`
+  and the own checks `scan-shift-`, `x-check-`, `layout-check-` and
+  `antenna-strict-REV` read the database of `VARIANT` (default
+  `eco2_drc`); `VARIANT=eco1_drc` reads release 1.2's.
+- Bench programs: `tests/cases/` holds the locked cases.
+  `python3 build/eco2/source/model/gen_cases.py`, the model with ECO 1's
+  and ECO 2's patches, writes the same files into the copy's
+  `tests/cases/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/base/` and `rtl/final/` hold the revision's crypto unit |
-| `tb/` | self-checking top-level testbench, and the benches of the own scan and reset checks |
+| `rtl/` | SystemVerilog of release 1.1, one module per file; `rtl/base/` and `rtl/final/` hold the revision's crypto unit |
+| `eco/` | ECO 1's and ECO 2's RTL and model patches, which make applies to copies in the build folder |
+| `tb/` | self-checking top-level testbench (equal to the locked one), and the benches of the own scan and reset checks |
 | `model/` | instruction-level reference model, assembler, bench program generator |
 | `tests/cases/` | generated bench programs and expected manager traffic |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and the floorplan, pin, macro, grid, scan, clock, routing, repair and report hooks |
-| `scripts/` | the own checks (floorplan and layout, scan shift, four-state reset, revision comparison, hand-off read-back), timing correlation and wire calibration |
-| `signoff/` | sign-off configuration per revision and ECO level, shared setup, locked limits, pending items |
-| `eco/` | late changes to a frozen release as patches (`eco/eco1/`: RTL, test and model patches of ECO 1) |
-| `designs/` | design files of both revisions and their ECO levels |
-| `doc/` | plan, interface, design review, integration and verification notes |
+| `flow/` | ORFS configuration, the floorplan, pin, macro, grid, scan, clock, routing, repair and report hooks, and the ECO stages |
+| `scripts/` | the own checks, the ECO bounds, net finder and change lists, and the hand-off read-back |
+| `signoff/` | sign-off configuration per revision (judging ECO 2's database), shared setup, locked limits, pending items |
+| `designs/` | design files of both revisions and of the ECO 2 copies |
+| `doc/` | plan, interface, design review, integration and verification notes, release notes |
 | `runs/` | run table and run records |
