@@ -16,6 +16,55 @@ The ECO levels leave the main line (``18ff6a7``), and the ECOs' patches and
 stages stay in the tree outside its build (section Release 1.2.1). ``ID``
 keeps release 1.2's values.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with ECO 2, which mends four RTL defects of
+release 1.2 as a late change on its closing databases of both revisions
+(review rows DR-40 to DR-43; interface, Instruction set, CSRs, Resets and
+test mode, and Settings crossing and the run bit):
+
+- a ``wfi`` ended by an enabled interrupt completes, and the interrupt is
+  taken on the next instruction (``mepc`` = pc + 4);
+- a counter read counts every older instruction, and a write replaces the
+  writer's own increment;
+- a key RAM load in test mode returns 0;
+- a start request written around the fall of ``rst_n`` is kept until a
+  copy that carries it is acknowledged, and starts the core once.
+
+ECO 2's RTL and model patches (``eco/eco2/``) are applied after ECO 1's to
+a copy in the build folder, and its tests are in the locked testbench.
+``flow/eco2.tcl`` adds 151 cells on the base and 152 on the final in free
+sites at nets that ``scripts/eco_find.py`` finds by their function,
+removes two, moves no start cell and puts the two new ``pclk`` scan flops
+on the leaf, reset net and chain of the register that they replace. Each
+revision's own level judges the ECO 2 database with the locked limits, a
+``[frozen]`` table on release 1.2's database and the ECO's goals. ``ID``
+keeps release 1.2's values (``0x4D43_0102`` and ``0x4D43_0103``).
+
+Run r22 (``runs/r22_release_1.2.1.rst``), ``make signoff NUM_CORES=6
+SIGNOFF_ARGS=--release`` on a clean checkout of the release line's commit
+``834043b`` with the lock beside it, rebuilt release 1.1's and 1.2's
+databases (their GDS equal the releases' manifests), applied ECO 2 and
+ended after 320 minutes with ``MAKE SIGNOFF FAILED``: 30 checks passed on
+each revision and ``record`` failed on the excepted endpoints alone (608
+and 604, recorded as 606 and 602), which the two new scan flops raise.
+Own checks, hand-off read-back and the revision comparisons passed. After
+that figure was recorded (``2bfab4c``), ``signoff run --release`` on r22's
+databases, with the lock compared::
+
+  SIGNOFF PASS melrose_base: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS melrose_final: 31 passed; not applicable: rebuilt, levels, faults
+
+That run read the patched copy of another checkout of the line, which
+equals r22's copy file for file (``diff -r``).
+
+Setup slack is +0.149 ns (base) and +0.121 ns (final), hold +0.028 and
++0.031 ns, utilization 51.4 % and 55.2 %, power over the workload 60.364
+and 64.848 mW, and static IR drop 0.155 % and 0.218 %. The release line's
+commits and ECO 2's scripts are kept on the main line, whose sources carry
+the mends directly.
+
 Release 1.2
 -----------
 

@@ -743,3 +743,27 @@ that the run did not reach.
      - 50,954
      - 856,856 um2, 54.1 %
      - ``r21_clock_tree_trials.rst``
+   * - r22
+     - base
+     - 834043b
+     - release 1.2.1: ECO 2 on release 1.2's rebuilt closing database (``make signoff`` on a clean checkout); 151 cells added, 2 removed, 360 nets routed again; sign-off 30 passed, record failed on the excepted endpoints, then ``--release`` after recording them
+     - +0.149
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 151 added
+     - 813,325 um2, 51.4 %
+     - ``r22_release_1.2.1.rst``
+   * - r22
+     - final
+     - 834043b
+     - release 1.2.1: ECO 2 on release 1.2's rebuilt closing database; 152 cells added, 2 removed, 364 nets routed again; sign-off as the base
+     - +0.121
+     - 0
+     - +0.031
+     - -
+     - 0
+     - 152 added
+     - 873,688 um2, 55.2 %
+     - ``r22_release_1.2.1.rst``

@@ -25,9 +25,11 @@ late change on release 1.2's closing databases. It is release 1.2.1, made
 on the release line, whose commits the main line holds as the second parent
 of its merges of `release-1.2-eco2`. There `make signoff` rebuilds release
 1.1's and 1.2's closing databases from their scripts, applies ECO 2 and
-judges it at each revision's own level with the locked limits. Its release run,
-`make signoff` on a clean checkout of the release line's commit `834043b`
-(r22), had not ended at this commit, so release 1.2.1 is not declared.
+judges it at each revision's own level with the locked limits. Release 1.2.1 is declared: run r22 (`runs/r22_release_1.2.1.rst`)
+rebuilt and judged it from a clean checkout of the release line's commit
+`834043b`, and after the record of `2bfab4c` `signoff run --release`
+passes on both revisions with the lock compared. Release notes:
+`doc/release.rst`.
 
 The main line is on its way to release 1.3, a new implementation of both
 revisions in the same floorplan with a balanced `clk` tree and spare cells
@@ -41,11 +43,16 @@ signed off.
 
 Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect
 (review row DR-39 against DR-8), and releases up to 1.2 the four defects
-above. Use release 1.2 until release 1.2.1 is declared.
+above. Use release 1.2.1.
 
 | base, r18 | final, r18 |
 |---|---|
 | ![base revision, r18](runs/img/r18_base_routed.png) | ![final revision, r18](runs/img/r18_final_routed.png) |
+
+| ECO 2 cells, base (r22) | ECO 2 cells, final (r22) |
+|---|---|
+| ![base, wfi gates](runs/img/r22_base_eco2_wfi.png) | ![final, wfi gates](runs/img/r22_final_eco2_wfi.png) |
+| ![base, key capture gates](runs/img/r22_base_eco2_key.png) | ![final, key capture gates](runs/img/r22_final_eco2_key.png) |
 
 | ECO 1 cells, base (r19) | ECO 1 cells, final (r19) |
 |---|---|
@@ -58,48 +65,44 @@ above. Use release 1.2 until release 1.2.1 is declared.
 
 ## Targets and results
 
-Release 1.2's figures come from r20: `make signoff` on a clean checkout of
-`cd978a1` (sign-off of each level with `--record`), `signoff run
---release` on the ECO databases with the lock compared, and the clock
-reports on them (added in `19f9829`). Release 1.1's come from
-r18 (`make signoff` on a clean checkout of `c61c585`) and the `--release`
-runs on r18's closing databases; r20 rebuilt those databases byte for
-byte. Release 1.0's figures (r13) are in `doc/release.rst`.
+Release 1.2.1's figures come from r22: `make signoff NUM_CORES=6
+SIGNOFF_ARGS=--release` on a clean checkout of `834043b` with the lock
+beside it. Release 1.2's come from r20 (`make signoff` on a clean checkout
+of `cd978a1`, then `--release` on its ECO databases).
 
-| target | specification | base 1.1 (r18) | final 1.1 (r18) | base 1.2 (r20) | final 1.2 (r20) |
+| target | specification | base 1.2 (r20) | final 1.2 (r20) | base 1.2.1 (r22) | final 1.2.1 (r22) |
 |---|---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.141 ns | +0.090 ns | +0.141 ns | +0.090 ns |
+| setup at slow (1.08 V, 125 C), 8.194 ns | WNS >= 0 | +0.141 ns | +0.090 ns | +0.149 ns | +0.121 ns |
 | hold at fast (1.32 V, -40 C) | WNS >= 0 | +0.028 ns | +0.031 ns | +0.028 ns | +0.031 ns |
 | transition, capacitance, fanout | within SDC and Liberty | none over | none over | none over | none over |
 | clock checks (pin slew, port skew) | pass | pass | pass | pass | pass |
-| throughput, independent code, countermeasures off | 1000 permille | 1000 (bench `workload`) | 1000 (bench `workload`) | 1000 | 1000 |
-| taken branch to first issue of target | <= 5 cycles | 5 (bench `latency`) | 5 (bench `latency`) | 5 | 5 |
-| load to dependent issue | <= 4 cycles | 3 (bench `latency`) | 3 (bench `latency`) | 3 | 3 |
-| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.2 % (811,525 um2) | 55.1 % (871,906 um2) | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) |
-| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | 0.831 ns | 0.814 ns |
-| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | 0.355 ns, open | 0.627 ns, open |
-| static IR drop per rail | <= 1 % for the block, 2 % for the chip (3 % in total) | 0.15 % | 0.22 % | 0.15 % | 0.22 % |
-| power over the workload, typical | not above 1.1 plus the new cells | 60.4 mW | 64.9 mW | 60.385 mW (at most 60.39) | 64.88 mW (at most 64.89) |
+| throughput, independent code, countermeasures off | 1000 permille | 1000 | 1000 | 1000 | 1000 |
+| taken branch to first issue of target | <= 5 cycles | 5 | 5 | 5 | 5 |
+| load to dependent issue | <= 4 cycles | 3 | 3 | 3 | 3 |
+| utilization in one outline (every standard cell but fill and decap) | 52 % +- 2 / 56 % +- 2 | 51.3 % (811,685 um2) | 55.1 % (872,053 um2) | 51.4 % (813,325 um2) | 55.2 % (873,688 um2) |
+| SRAM clocks ahead of the register mean, slow (plan) | 0.7 to 0.9 ns | 0.831 ns | 0.814 ns | 0.832 ns | 0.814 ns |
+| clk register spread, slow (plan budget) | <= 0.30 ns | 0.355 ns, open | 0.627 ns, open | 0.355 ns, open | 0.626 ns, open |
+| static IR drop per rail | <= 1 % for the block | 0.15 % | 0.22 % | 0.155 % | 0.218 % |
+| power over the workload, typical | not above 1.2 plus the new cells | 60.385 mW | 64.880 mW | 60.364 mW (at most 60.41) | 64.848 mW (at most 64.90) |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
 | mutants, all modules / control logic | bars 26 / 14 of 30 / 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 |
 | line / branch coverage | reported | 99.94 % / 99.84 % | 99.94 % / 99.85 % | 99.94 % / 99.84 % | 99.94 % / 99.85 % |
-| cells added / removed / moved, nets routed again (ECO goals) | within the resynthesis bounds, moved 0 | - | - | 15 / 0 / 0, 50 (bounds 282 / 272 / 0, 771) | 14 / 0 / 0, 50 (bounds 291 / 281 / 0, 789) |
-| `ID` | new value from 1.2 | 0x4D43_0100 | 0x4D43_0101 | 0x4D43_0102 | 0x4D43_0103 |
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | PASS (30 passed) | PASS (30 passed) |
-| release verdict (`signoff run --release`) | SIGNOFF PASS | PASS (30 passed) | PASS (30 passed) | PASS (31 passed) | PASS (31 passed) |
+| cells added / removed / moved, nets routed again (ECO goals) | within the resynthesis bounds, moved 0 | 15 / 0 / 0, 50 | 14 / 0 / 0, 50 | 151 / 2 / 0, 360 (bounds 2565 / 2450 / 0, 6314) | 152 / 2 / 0, 364 (bounds 5232 / 4960 / 0, 12293) |
+| `ID` | unchanged from 1.2 | 0x4D43_0102 | 0x4D43_0103 | 0x4D43_0102 | 0x4D43_0103 |
+| release verdict (`signoff run --release`, lock compared) | SIGNOFF PASS | PASS (31 passed) | PASS (31 passed) | PASS (31 passed) | PASS (31 passed) |
 
 Utilization and cell area are the layout check's. The two rows marked plan
 are budgets of the plan (sections Clocks and Budgets), which the sign-off
-command does not judge; the ECO leaves the clock tree as it is (frozen
-item `clock_tree` passes) and the clock reports on the ECO databases read
-the same spread and offset as release 1.1's. Power is the sign-off power
-check's over the workload. Run records: `runs/r18_release_run.rst`,
-`runs/r19_eco1.rst` (the ECO's development run, whose databases r20
-rebuilt byte for byte), `runs/r20_release_1.2.rst`.
+command does not judge; ECO 2 moves no clock cell (frozen item
+`clock_tree`) and the clock reports of r22 read the figures above. Power is
+the sign-off power check's over the workload. Run records:
+`runs/r20_release_1.2.rst`, `runs/r22_release_1.2.1.rst`.
 
 ## Status
 
-Release 1.2's figures come from commit `cd978a1` (r20), release 1.1's
+Release 1.2.1's figures come from the release line's commit `834043b`
+(r22) and the `--release` runs at `2bfab4c`. Release 1.2's figures come
+from commit `cd978a1` (r20), release 1.1's
 from `c61c585` (r18). After `cd978a1`, `19f9829` adds the clock reports of
 the ECO levels, and the commits up to `7e6bb5f` change documents, run
 records and `runs/signoff.csv` only. The main line after them is listed
@@ -107,6 +110,16 @@ under Main line below.
 
 Closed:
 
+- Release 1.2.1 (r22, release line `834043b`): `make signoff` on a clean
+  checkout rebuilt releases 1.1 and 1.2 (GDS equal to their manifests),
+  applied ECO 2 (151 and 152 cells added, 2 removed, none moved) and judged
+  both revisions: 30 checks passed on each, `record` failed on the excepted
+  endpoints alone, which the two new scan flops raise by two. After they
+  were recorded (`2bfab4c`), `signoff run --release` on r22's databases
+  with the lock compared: `SIGNOFF PASS` on both revisions (31 passed). Own checks, hand-off read-back
+  and the comparisons with release 1.2 passed in r22.
+- The main line's sources carry ECO 2's mends (`aa50974`), and the locked
+  testbench passes on them and fails on release 1.2's RTL.
 - Release 1.1: `make signoff` from a clean checkout of `c61c585` (r18, 174
   minutes at 6 threads a revision) ended with `MAKE SIGNOFF PASSED`, both
   revisions at `SIGNOFF PASS` (28 passed), own checks, hand-off read-back
@@ -146,6 +159,11 @@ Closed:
 
 Open:
 
+- Release 1.2.1's `make signoff` ended with `MAKE SIGNOFF FAILED` on the
+  record alone, so its release verdict comes from a second run on the same
+  databases, not from one command. `ID` keeps release 1.2's values, and
+  no second build of release 1.2.1's views has been compared with its
+  manifest.
 - The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) in
   r18 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
   1.0). Sign-off's slack, port skew and clock-pin slew pass.
