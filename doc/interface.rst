@@ -337,9 +337,10 @@ Fields:
   ``SEEDED`` is 1 once every generator of the expander holds its full seed,
   and stays 0 after a refused boot seed (see Boot seed check). Both are read
   through a synchroniser and lag the core by up to three ``pclk`` cycles.
-- ``ID`` tells the release and the revision apart. Bit 0 is 1 in the final
-  revision. Bit 1 is 1 in every release with the boot seed check, and 0 in
-  releases 1.0 and 1.1, which lack it.
+- ``ID`` tells the revision apart, and whether the release has the boot
+  seed check. Bit 0 is 1 in the final revision. Bit 1 is 1 in every
+  release with the boot seed check, and 0 in releases 1.0 and 1.1, which
+  lack it.
 
   .. list-table::
      :header-rows: 1

@@ -6,7 +6,8 @@ Towards release 1.3
 
 Release 1.3 will be a new implementation of both revisions in release 1.2's
 floorplan, with a balanced ``clk`` tree and spare cells. It has not been
-built yet, and release 1.2 stays the signed-off state until it is.
+built yet; until then release 1.2.1 is the release to use (see Release
+1.2.1 for its sign-off).
 
 Its sources carry release 1.2.1's function. ECO 1's RTL, model and test
 patches are applied once to ``rtl/``, ``model/`` and ``tb/`` (``fc96a07``),
@@ -57,7 +58,9 @@ databases, with the lock compared::
   SIGNOFF PASS melrose_final: 31 passed; not applicable: rebuilt, levels, faults
 
 That run read the patched copy of another checkout of the line, which
-equals r22's copy file for file (``diff -r``).
+equals r22's copy file for file (``diff -r``). Release 1.2.1 is therefore
+not signed off by the rule of one passing ``make signoff`` from a clean
+checkout; release 1.2 (r20) is the last release signed off by that rule.
 
 Setup slack is +0.149 ns (base) and +0.121 ns (final), hold +0.028 and
 +0.031 ns, utilization 51.4 % and 55.2 %, power over the workload 60.364

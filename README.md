@@ -8,7 +8,12 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions.
 
-Release 1.2.1 (below) is the signed-off state of both revisions.
+Release 1.2.1 (below) is the release to use. Its one `make signoff`
+(r22) failed on the record of the excepted endpoints alone, and `signoff
+run --release` passes on its databases after that figure was recorded
+(`2bfab4c`), so it is not signed off by the rule of one passing run.
+Release 1.2 (r20) is the last release signed off by that rule.
+
 Release 1.2 (design inputs of commit `cd978a1`, run r20) is release 1.1 with ECO 1, the fix
 of the boot seed defect, made as a late change on release 1.1's closing
 databases. One `make signoff` from a clean checkout of `cd978a1` ended with
@@ -25,12 +30,9 @@ late change on release 1.2's closing databases. It is release 1.2.1, made
 on the release line, whose commits the main line holds as the second parent
 of its merges of `release-1.2-eco2`. There `make signoff` rebuilds release
 1.1's and 1.2's closing databases from their scripts, applies ECO 2 and
-judges it at each revision's own level with the locked limits.
-Release 1.2.1 is declared: run r22 (`runs/r22_release_1.2.1.rst`)
-rebuilt and judged it from a clean checkout of the release line's commit
-`834043b`, and after the record of `2bfab4c` `signoff run --release`
-passes on both revisions with the lock compared. Release notes:
-`doc/release.rst`.
+judges it at each revision's own level with the locked limits (run r22,
+`runs/r22_release_1.2.1.rst`, from a clean checkout of the release line's
+commit `834043b`). Release notes: `doc/release.rst`.
 
 The main line is on its way to release 1.3, a new implementation of both
 revisions in the same floorplan with a balanced `clk` tree and spare cells
@@ -44,7 +46,7 @@ signed off.
 
 Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect
 (review row DR-39 against DR-8), and releases up to 1.2 the four defects
-above. Use release 1.2.1.
+above.
 
 | base, r18 | final, r18 |
 |---|---|
