@@ -194,7 +194,7 @@ Bench runs are named by their ``+test`` argument.
      - bench run ``alarms``
    * - DR-19
      - Registered write selects of the register file, with the holds drawn a
-       cycle ahead. We worked the predicted write port of each cycle against
+       cycle ahead. Worked through: the predicted write port of each cycle against
        the decoded port of the next for each source: writeback with
        and without a writeback or memory hold, a manager load arriving while
        an older result waits, a divide finishing into a busy port, a late
@@ -214,7 +214,7 @@ Bench runs are named by their ``+test`` argument.
        port directly (none yet).
    * - DR-20
      - Multiplier with its operands registered in EX, the rows reduced in ME
-       and the add in WB. We worked holds of EX alone (ME and WB move on),
+       and the add in WB. Worked through: holds of EX alone (ME and WB move on),
        of ME (EX stalls, WB takes a bubble) and of WB (all stall), bubbles
        between multiplies, and bypassed operands that change while EX is
        held. Every register loads on its own stage's advance, which an
@@ -226,8 +226,8 @@ Bench runs are named by their ``+test`` argument.
      - bench runs ``hazards`` and ``latency`` (multiply results in every
        slot)
    * - DR-21
-     - Alarm acknowledge raised at the edge that sets ``ALARM``. We worked
-       ``presetn`` falling before the sample, between the sample and the set,
+     - Alarm acknowledge raised at the edge that sets ``ALARM``. Worked
+       through: ``presetn`` falling before the sample, between the sample and the set,
        within the three ``clk`` cycles in which the acknowledge is
        synchronised, and after it is seen, and ``rst_n`` before and after the
        sample. The reset indication reaches the ``clk`` side one flop before
@@ -250,13 +250,13 @@ Bench runs are named by their ``+test`` argument.
        registers against the execute target for every redirect kind (branch
        or ``jal`` with bit 1 set, ``jalr`` with bit 1 set, replay, a hold in
        EX, the manager ERROR ending, an interrupt), and ``fence.i`` after a
-       code write. Without holds, the longest refusal we could build is five
+       code write. Without holds, the longest refusal that the cases build is five
        cycles (two refused cycles, the loads issued in them reaching EX, the
        second one faulting, and the capture of the vector read). A manager
        ERROR cannot extend it, because its trap comes a cycle after the data
        phase, into an empty EX. With one hold, a parked access held in EX
        bridges that cycle, and the trap's read and capture give seven
-       refused cycles, still within six plus one. We found no deadlock
+       refused cycles, still within six plus one. No deadlock was found
        between code relief and a waiting memory operation or barrier.
      - none
      - No failing case found.

@@ -15,7 +15,7 @@ and derives the floorplan, the clocking and the budgets.
 Levels and revisions
 --------------------
 
-We implement the block flat, as one level. The issue loop, the bypass network
+The block is implemented flat, as one level. The issue loop, the bypass network
 and both register files reach all units, and a partition boundary on those
 paths would cost a register or a budget that 8.19 ns does not leave. At about
 32,500 instances the block fits one flat run.
@@ -135,7 +135,7 @@ latency of 3, and a new multiply can enter EX in every cycle.
 The taken branch meets its limit of 5 with no margin. It resolves in EX and
 drives the code RAM address in the same cycle. The address pins have a negative
 setup time (minus 0.42 to 0.57 ns at slow for realistic slews), which pays for
-this path. We keep only the taken decision late:
+this path. Only the taken decision stays late:
 
 - The target comes from registers that load with EX. The branch or ``jal``
   target and the link address are added in RD, and the trap vector and
@@ -226,7 +226,7 @@ Countermeasures
 
 The countermeasures hide the data-dependent power of the core by moving it in
 time and by burying it in unrelated activity. None of them changes a result or
-the order of transfers on any port. We take their behaviour from the thesis on
+the order of transfers on any port. Their behaviour follows the thesis on
 secure RISC-V micro-architectures against power analysis attacks.
 
 ================  ===========================================  ===================================
@@ -443,7 +443,7 @@ Faults and alarms
 
 Data access faults (misaligned address, a load or store to the code window, an
 ERROR response) are only known in EX or in the data phase, after later
-instructions may have issued. We treat them as security events. The trap is
+instructions may have issued. They are security events. The trap is
 taken and software is not expected to resume. Which instructions have executed
 by then is stated in the interface specification, section Traps and
 interrupts. All other traps are precise.
@@ -559,7 +559,7 @@ clear. The 6.25 ns left to 100 ns cover the synchroniser's setup and hold and
 the jitter of both clocks.
 
 For ``presetn`` the same count gives three ``clk`` periods (24.6 ns), again
-with the clear's edge covered by the extra flop. We give it the same 100 ns so
+with the clear's edge covered by the extra flop. It has the same 100 ns so
 that one reset generator serves both.
 
 Both clocks must run during either reset. The synchronous clears and the
@@ -655,8 +655,8 @@ closer pair.
   enable timed against a clock only one gate and one buffer ahead of its
   registers, where a single gate with a five-level subtree lost about
   1.5 ns (run r04).
-- Clock-pin slew stays within 150 ps at typical. We measure it ourselves on
-  the final layout at every corner and mode, on every pin of the tree.
+- Clock-pin slew stays within 150 ps at typical. The project's own clock
+  report measures it on the final layout at every corner and mode, on every pin of the tree.
 - The 14 SRAM clock pins hang on a dedicated branch, taken from the root
   ahead of the taps and targeted 0.7 to 0.9 ns before the register mean at
   slow (see Read capture and timing). Whole ``sg13g2_buf_4`` stages ahead
@@ -993,7 +993,7 @@ The new tree takes about 25,300 um2 less than the old tree and its pads on
 the final revision (1.6 points) and 10,400 um2 less on the base, and the
 spare cells add 21,196 um2 (1.3 points). From the clock tree stage to the
 closing database, release 1.2 grew by 0.9 points on the base and 1.1 points
-on the final revision, mostly in repair and hold cells. So we expect about
+on the final revision, mostly in repair and hold cells. So the estimate is about
 52.2 % and 55.2 % at closing, inside both bands (50 to 54 % and 54 to 58 %).
 The final revision is the closer one, with about 1.2 points above its floor.
 
@@ -1043,7 +1043,7 @@ The static IR drop is held to 3 % of the supply on each rail in total, fed at
 our TopMetal1 straps, which the chip's TopMetal2 straps cross. The drops of the
 block and of the chip add, so the limit is shared out: 1 % per rail for the
 block, from the crossings to its cells, and 2 % for the chip, from its supply
-to the crossings. We estimate the supply current at about 25 mA, and the
+to the crossings. The supply current is estimated at about 25 mA, and the
 measured figure comes from the activity of the workload run on the routed
 database.
 

@@ -193,9 +193,9 @@ signoff`` in that folder. The lock now holds the merged testbench, which
 differs from release 1.2's in ``tb/melrose_tb_drivers.svh``,
 ``tb/melrose_tb_entropy.sv`` and ``tb/melrose_tb_tests.svh``, so a
 checkout of ``cd978a1`` with the lock beside it fails the lock check.
-Without it, that check is not applicable and the others run as in r20. We
-ran ``signoff lock`` in a clone of ``cd978a1`` both ways (``LOCK FAIL``
-on those three files, and ``LOCK N/A``). The rebuild itself has not been
+Without it, that check is not applicable and the others run as in r20.
+``signoff lock`` in a clone of ``cd978a1`` gave both results (``LOCK FAIL``
+on those three files with the lock beside it, and ``LOCK N/A`` without). The rebuild itself has not been
 run again since r20.
 
 View dates

@@ -161,11 +161,11 @@ runs together covered 99.94 % of the RTL's lines and 99.82 % of its
 branches. The one line never reached is the ALU's default result select.
 
 After the redirect was moved off the stage clock-gate enables (commit
-``c8a4f9b``) we ran ``signoff run signoff/melrose_base.toml --only
-bench,mutants`` and the same for the final revision with the bench of that
-commit (before below). We then added the producer sweep of the hazards run
-and the long ``presetn`` of the resets run, and ran ``--only
-bench,mutants,coverage`` on both revisions (after). Each new part fails on
+``c8a4f9b``), ``signoff run signoff/melrose_base.toml --only
+bench,mutants`` and the same for the final revision ran with the bench of
+that commit (before below). The producer sweep of the hazards run and the
+long ``presetn`` of the resets run were then added, and ``--only
+bench,mutants,coverage`` ran on both revisions (after). Each new part fails on
 the mutant it was written for, applied by hand to a copy of the RTL, and
 passes on the RTL. Only the first shows in the figures, because the sign-off
 command's form of the second mutant is narrower (see Survivors).
@@ -213,7 +213,7 @@ most 2 cycles after the pulse, so the bench passed on the old design. With the c
 figures of the table above (26 of 30, 18 of 20, 99.94 % of lines, 99.83 %
 of branches) and the same six survivors.
 
-We then added three parts, each written from ``doc/interface.rst``. The
+Three parts were then added, each written from ``doc/interface.rst``. The
 alarm outcome after ``presetn`` and the code RAM bound that they check come
 with the two design changes below, in the sections Alarms and Arbitration
 of the interface note.
@@ -372,8 +372,8 @@ Tests for the crossing clear and the pick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``SYNCED`` reads of ``resets`` and the pick trials of ``timing`` are
-described with mutants 1 and 26 above. We ran ``signoff run
-signoff/melrose_NAME.toml --only bench,mutants,coverage`` on both revisions,
+described with mutants 1 and 26 above. ``signoff run
+signoff/melrose_NAME.toml --only bench,mutants,coverage`` ran on both revisions,
 from a clean export of commit ``0db95eb`` (before) and of commit
 ``5e3d391`` (after). Before that, mutant 26 applied by hand to a copy of
 ``melrose_issue.sv`` failed ``timing`` at seeds 3, 12, 21 and 22, which all
@@ -408,14 +408,15 @@ Reset rules at the ports
 
 The interface now gives, cycle by cycle, what each port does when a reset
 meets a transfer (sections AHB-Lite manager, AHB-Lite subordinate, APB
-registers and the summary table under Resets and test mode). We wrote the
-checks listed at the top of this note and the new parts of ``resets`` and
-``timing`` from those rules. ``tb/melrose_tb_manager.sv`` now models the bus
+registers and the summary table under Resets and test mode). The checks
+listed at the top of this note and the new parts of ``resets`` and
+``timing`` are written from those rules. ``tb/melrose_tb_manager.sv`` now models the bus
 side, which ``rst_n`` does not reset, so it holds ``m_hready`` low through a
 core reset that meets a wait state. Before, it dropped the transfer at
 ``rst_n`` and the fault of DR-33 could not show.
 
-We ran the twelve runs with our own Verilator build of the bench (the same
+The twelve runs ran in a Verilator build of the bench made outside the sign-off
+command (the same
 seeds as ``designs/melrose_base.json``) on the RTL of main (commit
 ``412b771``) and on the RTL of commit ``9203ac2``, which makes the three
 ports follow the rules. On main, ``resets`` fails on both revisions and the
@@ -594,9 +595,9 @@ three more.
 
 The sources of commit ``aa50974`` are release 1.2's with the four mends of
 section Waits, retired counts, test-mode key loads and start requests, and
-the testbench is the locked one, which runs their tests. On them we ran
+the testbench is the locked one, which runs their tests. On them
 ``signoff run signoff/melrose_NAME.toml --only
-lock,design,bench,mutants,coverage`` on both revisions.
+lock,design,bench,mutants,coverage`` ran on both revisions.
 
 =============================  ==============  ==============
 figure                         base            final

@@ -1,8 +1,8 @@
 r07: setup correlation from placement to sign-off
 =================================================
 
-We followed the 20 worst setup endpoints of the r07 sign-off, before the
-repair stage, back through the flow's saved databases of both revisions. At
+The 20 worst setup endpoints of the r07 sign-off, before the
+repair stage, are followed back through the flow's saved databases of both revisions. At
 each stage the same endpoint's worst path was timed in one OpenROAD session
 with the functional SDC (``scan_en`` and ``test_mode`` held at 0, clocks
 propagated from the tree on), the slow Liberty, on-chip variation and the
@@ -22,8 +22,8 @@ The sign-off command's ``final.odb`` is byte for byte the flow's
 ``6_final.odb`` (``cmp``, both revisions). The estimates use the platform's
 ``setRC.tcl``. Paths are matched by endpoint, because repair renames and
 replaces buffers between stages. For
-each path we kept the net with the largest total capacitance, and we also
-followed the sign-off stage's worst net through the earlier stages where it
+each path the net with the largest total capacitance is kept, and the
+sign-off stage's worst net is also followed through the earlier stages where it
 exists. The signoff stage reproduces the sign-off command's own slack
 (``timing/func/slow_1p08V_125C/sta.tsv``) within 0.05 ps on all 20
 endpoints of both revisions, and picks the same 20 endpoints.
@@ -113,7 +113,7 @@ Cause of each step
   guides and keep the same layers, yet their capacitance rises by 55 to
   95 %. The extraction gives Metal5 0.23 fF/um at nominal (vias spread
   in), and ``setRC.tcl`` gives it 0.086. The power grid's Metal5 straps
-  beside the signal wires may be the reason, but we did not check it.
+  beside the signal wires may be the reason; this was not checked.
   Layer assignment matters because the long nets go to Metal5. Weak
   drivers then turn the missing capacitance into slew. On the base path,
   ``_58343_`` (``sg13g2_xnor2_1``) sees a 1.56 ns input slew from
@@ -200,7 +200,7 @@ within 2 % of these and every R within 5 % (signal C 0.214, R 2.454).
 "total" for ``set_wire_rc``. Metal1 keeps the platform's value, since no
 signal wire is routed on it.
 
-We timed the saved databases again with these values in place of the
+The saved databases were timed again with these values in place of the
 platform's (``r07_wire_rc.tcl`` sourced after ``setRC.tcl``). The global
 route estimate then reads 0.45 ns (base) and 0.08 ns (final) below sign-off
 on average, against 3.48 and 2.49 ns above it with the platform's values.
@@ -214,7 +214,7 @@ Not checked
   and shift mode were not looked at.
 - The fitted values were tried on the saved databases only. No flow stage,
   repair or tree was run with them, so their effect on repair is unknown.
-- We did not compare the global-route estimate's via count with the routed
+- The global-route estimate's via count was not compared with the routed
   one. The 20 ohm via only pays off where the estimate counts vias as the
   router places them.
 - The placement estimate's length is its wire capacitance divided by the
