@@ -338,9 +338,9 @@ Fields:
   From release 1.2 it stays 0 after a refused boot seed (see Entropy link and
   expander). Both are read through a synchroniser and lag the core by up to
   three ``pclk`` cycles.
-- ``ID`` tells the release and the revision apart. Bit 0 is 1 in the final
-  revision, and bit 1 is 1 from release 1.2, which carries the boot seed
-  check.
+- ``ID`` tells the revision apart, and whether the release has the boot
+  seed check. Bit 0 is 1 in the final revision, and bit 1 is 1 from
+  release 1.2, which carries the boot seed check.
 
   .. list-table::
      :header-rows: 1

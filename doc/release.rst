@@ -42,7 +42,10 @@ databases, with the lock compared::
   SIGNOFF PASS melrose_final: 31 passed; not applicable: rebuilt, levels, faults
 
 That run read the patched copy of another checkout of the line, which
-equals r22's copy file for file (``diff -r``).
+equals r22's copy file for file (``diff -r``). Release 1.2.1 is therefore
+the release to use but not signed off by the rule of one passing ``make
+signoff`` from a clean checkout; release 1.2 (r20) is the last release
+signed off by that rule.
 
 Setup slack is +0.149 ns (base) and +0.121 ns (final), hold +0.028 and
 +0.031 ns, utilization 51.4 % and 55.2 %, power over the workload 60.364
@@ -175,9 +178,9 @@ signoff`` in that folder. The lock now holds the merged testbench, which
 differs from release 1.2's in ``tb/melrose_tb_drivers.svh``,
 ``tb/melrose_tb_entropy.sv`` and ``tb/melrose_tb_tests.svh``, so a
 checkout of ``cd978a1`` with the lock beside it fails the lock check.
-Without it, that check is not applicable and the others run as in r20. We
-ran ``signoff lock`` in a clone of ``cd978a1`` both ways (``LOCK FAIL``
-on those three files, and ``LOCK N/A``). The rebuild itself has not been
+Without it, that check is not applicable and the others run as in r20.
+``signoff lock`` in a clone of ``cd978a1`` gave both results (``LOCK FAIL``
+on those three files with the lock beside it, and ``LOCK N/A`` without). The rebuild itself has not been
 run again since r20.
 
 View dates

@@ -21,13 +21,15 @@ its closing databases:
 - a start request written in the first `pclk` cycles after `rst_n` falls
   was lost.
 
-We made release 1.2.1 in run r22 (`runs/r22_release_1.2.1.rst`).
-`make signoff` on a clean checkout of `834043b` rebuilt release 1.1's and
-1.2's closing databases, applied ECO 2 and judged it on both revisions.
-All checks passed there but `record`, whose excepted-endpoint count rose
-by the two new scan flops. After that figure was recorded (`2bfab4c`),
-`signoff run --release` on r22's databases, with the lock compared, gave
-`SIGNOFF PASS` on both revisions (31 passed).
+Release 1.2.1 is the release to use. Its one `make signoff` (r22,
+`runs/r22_release_1.2.1.rst`, on a clean checkout of `834043b`) failed on
+the record of the excepted endpoints alone, and `signoff run --release`
+passes on its databases after that figure was recorded (`2bfab4c`), so it
+is not signed off by the rule of one passing run. Release 1.2 (r20) is the
+last release signed off by that rule. In r22, `make signoff` rebuilt
+release 1.1's and 1.2's closing databases, applied ECO 2 and judged it on
+both revisions; the two new scan flops raise the excepted-endpoint count by
+two.
 
 Release 1.2 (commit `cd978a1`, run r20) carries these four defects, and
 release 1.1 (commit `c61c585`, run r18) also the boot seed defect (review
