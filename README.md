@@ -110,8 +110,15 @@ Open:
 - Hold slack at fast is +0.028 and +0.031 ns: it passes, with little
   room for skew that an integration adds.
 - The final revision carries release 1.1's 2,028 skew pads.
-- `signoff/pending` still has the `tool:` row of `--early` on the ECO 1
-  levels, which this line no longer has.
+- `signoff/pending` keeps its `tool:` row. `signoff run --early` on a
+  synthesized netlist, whose scan chains are not stitched, still fails
+  `exceptions` on the scan input and scan output false paths
+  (`constraints/melrose_func.sdc` lines 93 and 96), although
+  `signoff help early` says that it leaves exception matching unjudged
+  for unstitched chains (signoff 1.6d, run r23,
+  `runs/r23_early_tool_retry.txt`). The early runs on placed databases,
+  with stitched chains, stand in and pass. The row still names the level
+  `melrose_*_eco1`, which this line no longer has.
 - The four-state reset check runs on the patched RTL only. On a netlist
   it reports X on the subordinate's response registers and one scan
   output, which have no reset by design.
