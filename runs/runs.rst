@@ -767,3 +767,15 @@ that the run did not reach.
      - 152 added
      - 873,688 um2, 55.2 %
      - ``r22_release_1.2.1.rst``
+   * - r23
+     - base
+     - 11605f3
+     - synthesis of ECO 2's patched copy; ``signoff run --early`` on it fails ``exceptions`` on the two scan port false paths (the ``tool:`` row tried again)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r23_early_tool_retry.txt``

@@ -185,6 +185,13 @@ Open:
   routes the SRAM clock nets again, so the last-violation round has to
   correct it. A step at the branch root moves the offset by 0.16 to
   0.25 ns, against a range 0.2 ns wide.
+- The release line's `signoff/pending` keeps its `tool:` row:
+  `signoff run --early` on a synthesized netlist, whose scan chains are
+  not stitched, still fails `exceptions` on the scan input and scan output
+  false paths, which `signoff help early` says it leaves unjudged for
+  unstitched chains (signoff 1.6d, run r23,
+  `runs/r23_early_tool_retry.txt`). The main line runs `--early` only on
+  placed databases, with stitched chains.
 - The four-state reset check runs on the RTL only. On a netlist it reports
   X on the subordinate's response registers and one scan output, which
   have no reset by design.
