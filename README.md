@@ -21,30 +21,27 @@ its closing databases:
 - a start request written in the first `pclk` cycles after `rst_n` falls
   was lost.
 
-Release 1.2.1 is the release to use. Its one `make signoff` (r22,
-`runs/r22_release_1.2.1.rst`, on a clean checkout of `834043b`) failed on
-the record of the excepted endpoints alone, and `signoff run --release`
-passes on its databases after that figure was recorded (`2bfab4c`), so it
-is not signed off by the rule of one passing run. Release 1.2 (r20) is the
-last release signed off by that rule. In r22, `make signoff` rebuilt
-release 1.1's and 1.2's closing databases, applied ECO 2 and judged it on
-both revisions; the two new scan flops raise the excepted-endpoint count by
-two.
+Release 1.2.1 is the signed-off state of both revisions. One `make
+signoff` from a clean checkout of this line's commit `11605f3` (run r24,
+`runs/r24_release_1.2.1_signoff.rst`) ended with `MAKE SIGNOFF PASSED`:
+it rebuilt release 1.1's and 1.2's closing databases, applied ECO 2 and
+gave `SIGNOFF PASS` on both revisions with the locked limits (31 passed).
 
 Release 1.2 (commit `cd978a1`, run r20) carries these four defects, and
 release 1.1 (commit `c61c585`, run r18) also the boot seed defect (review
 row DR-39 against DR-8). Release notes: `doc/release.rst`.
 
-| ECO 2 cells, base (r22) | ECO 2 cells, final (r22) |
+| ECO 2 cells, base (r22; r24 draws the same picture) | ECO 2 cells, final (r22; r24 draws the same picture) |
 |---|---|
 | ![base, wfi gates](runs/img/r22_base_eco2_wfi.png) | ![final, wfi gates](runs/img/r22_final_eco2_wfi.png) |
 | ![base, key capture gates](runs/img/r22_base_eco2_key.png) | ![final, key capture gates](runs/img/r22_final_eco2_key.png) |
 
 ## Targets and results
 
-Release 1.2.1's figures come from r22: `make signoff NUM_CORES=6
+Release 1.2.1's figures come from r22 (`make signoff NUM_CORES=6
 SIGNOFF_ARGS=--release` on a clean checkout of `834043b` with the lock
-beside it. Release 1.2's come from r20 (`make signoff` on a clean checkout
+beside it, `runs/r22_release_1.2.1.rst`); r24, the same command on a clean
+checkout of `11605f3`, gave the same figures to the digits shown. Release 1.2's come from r20 (`make signoff` on a clean checkout
 of `cd978a1`, then `--release` on its ECO databases).
 
 | target | specification | base 1.2 (r20) | final 1.2 (r20) | base 1.2.1 (r22) | final 1.2.1 (r22) |
@@ -77,12 +74,18 @@ the sign-off power check's over the workload. Run records:
 
 ## Status
 
-Release 1.2.1's figures come from r22 (commit `834043b`) and the
-`--release` runs on its databases at `2bfab4c`. The commits after
+Release 1.2.1's figures come from r22 (commit `834043b`) and r24 (commit
+`11605f3`), whose sign-off figures are the same. The commits after
 `834043b` change `runs/signoff.csv`, documents and run records only.
 
 Closed:
 
+- Sign-off of release 1.2.1 (r24): one `make signoff NUM_CORES=6
+  SIGNOFF_ARGS=--release` from a clean checkout of `11605f3`, with the
+  lock beside it, ended with `MAKE SIGNOFF PASSED` in 207 minutes:
+  `SIGNOFF PASS` on both revisions (31 passed), own checks, hand-off
+  read-back and the three revision comparisons. Its hand-off manifest is
+  in `doc/release.rst` (Views of release 1.2.1).
 - ECO 2 on both revisions (r22): the RTL and model patches, the stage
   (151 and 152 cells added, 2 removed, none moved, 360 and 364 nets routed
   again, within the resynthesis bounds), sign-off with the locked limits,
@@ -93,17 +96,15 @@ Closed:
   release 1.2's RTL (`runs/r22_tests_on_1.2.txt`) and pass on the patched
   RTL and in the gate simulation.
 - The rebuilt release 1.1 and 1.2 databases have the GDS checksums of
-  their releases' manifests on both revisions.
+  their releases' manifests on both revisions (r22 and r24).
 - Release 1.2 (r20) and release 1.1 (r18) as before (`doc/release.rst`).
 
 Open:
 
-- r22's `make signoff` ended with `MAKE SIGNOFF FAILED` on the record
-  alone. The release verdict comes from a second `--release` run on the
-  same databases after the record, not from one command.
 - `ID` keeps release 1.2's values, so software cannot tell 1.2.1 from 1.2.
-- The hand-off views of release 1.2.1 were written and read back in r22,
-  but no second build has shown that their manifest reproduces.
+- The hand-off views of release 1.2.1 were written and read back in r22
+  and r24, but only r24's manifest was kept, so no second build has been
+  compared with it.
 - The `clk` register spread is 0.355 ns (base) and 0.626 ns (final)
   against the plan's budget of 0.30 ns. Sign-off's slack, port skew and
   clock-pin slew pass.
@@ -140,7 +141,7 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   reads back the hand-off views, reports the clock trees, runs the own
   checks and compares the revisions and each ECO 2 database with release
   1.2's. It ends with `MAKE SIGNOFF PASSED` or `MAKE SIGNOFF FAILED`, and
-  took 320 minutes in r22 on 6 threads a revision. `SIGNOFF_ARGS`
+  took 320 minutes in r22 and 207 in r24 on 6 threads a revision. `SIGNOFF_ARGS`
   passes options to the sign-off runs (`--release`, `--record`).
 - Flow stages of a revision (`melrose_base` or `melrose_final`): `make
   synth-REV`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `gds-`, then
