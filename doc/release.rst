@@ -6,8 +6,8 @@ Towards release 1.3
 
 Release 1.3 will be a new implementation of both revisions in release 1.2's
 floorplan, with a balanced ``clk`` tree and spare cells. It has not been
-built yet; until then release 1.2.1 is the release to use (see Release
-1.2.1 for its sign-off).
+built yet; until then release 1.2.1, signed off by run r24, is the release
+to use.
 
 Its sources carry release 1.2.1's function. ECO 1's RTL, model and test
 patches are applied once to ``rtl/``, ``model/`` and ``tb/`` (``fc96a07``),
@@ -58,15 +58,78 @@ databases, with the lock compared::
   SIGNOFF PASS melrose_final: 31 passed; not applicable: rebuilt, levels, faults
 
 That run read the patched copy of another checkout of the line, which
-equals r22's copy file for file (``diff -r``). Release 1.2.1 is therefore
-not signed off by the rule of one passing ``make signoff`` from a clean
-checkout; release 1.2 (r20) is the last release signed off by that rule.
+equals r22's copy file for file (``diff -r``).
+
+Run r24 (``runs/r24_release_1.2.1_signoff.rst``), the same command on a
+clean checkout of the release line's commit ``11605f3``, which carries that
+record, ended after 207 minutes with ``MAKE SIGNOFF PASSED``: the rebuilt
+release 1.1 and 1.2 databases equal the releases' manifests, ECO 2 added,
+removed and moved the same cells, both revisions gave ``SIGNOFF PASS``
+(31 passed) with the lock compared, and own checks, hand-off read-back and
+the revision comparisons passed. Release 1.2.1 is signed off by r24.
 
 Setup slack is +0.149 ns (base) and +0.121 ns (final), hold +0.028 and
 +0.031 ns, utilization 51.4 % and 55.2 %, power over the workload 60.364
 and 64.848 mW, and static IR drop 0.155 % and 0.218 %. The release line's
 commits and ECO 2's scripts are kept on the main line, whose sources carry
 the mends directly.
+
+Views of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The views that r24 wrote from the ECO 2 databases and read back
+(``HAND-OFF CHECK PASSED`` on both). Their GDS and SPEF are dated by
+``340bba1``, the last commit of the ECO 2 levels' design inputs. r22 wrote
+them too, but its manifest was not kept, so no second build has been
+compared with these.
+
+Base revision (r24's manifest line, without the checkout's folder:
+``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco2_drc/6_final.odb, design inputs of 340bba1, built at 11605f3``):
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             65377618  9d8add62d58759543714bcb9deb466861d5f962bf90a45a04442102196094bc5
+melrose.lef             125131    d051c1b4437ab51e49d426f1188394470e3c1a5095226d128409b934911aaa92
+melrose.v               5856058   3c28359c97abb437bb3332c54fe8ab363a1a11dc5e296c5c9380ad2c067ddad1
+melrose_lvs.v           7286366   d37af31b79ff8eb6e9498f3c946a525b8eaa91ec3f3103659af722246a633771
+melrose_slow.lib        262935    3b742a37a3a0712264c802ce99d7f9b1a4d447bd8554917f2945f5ac08d6e370
+melrose_slow.spef       55557188  2c4d232f2626e21fe908bad9c10af4da20abf9c4c49d7c086bc1cea6b0576ea1
+melrose_func_slow.sdc   162590    dc6044b31c39e10e41ca6a4c06f8d2bfc81df983f0ab44cc147fd8e110628351
+melrose_shift_slow.sdc  163231    cef45f82fb1020bc0746c314bb6feb561a0685a1a1c30f1638774e10d125a8ea
+melrose_typ.lib         262949    0db7877d9866a926b22e49e5ca69deade733275069db2f1f903182fe806053bc
+melrose_typ.spef        55557185  c817d65569af580c2845805f8decbf5d1659eeb6c509e9ce53ff81cb3397ec6f
+melrose_func_typ.sdc    162258    5acd85f3ae015516b83e15fdf538a90dcebe29c583b8f6ef4b696a903efca149
+melrose_shift_typ.sdc   162887    b11915406af6644049ff19b45a9bb0e166369f25c338cd76fd795e78aafb3817
+melrose_fast.lib        262968    51834204d7af3f8d0deb69e24ff13b7df06f092b6b19c92ad8d799f5ac4a5979
+melrose_fast.spef       55557188  30b0d89b712b806f254cf6553b6f1226199ed3904dd0ddc9b0ba172e569070c1
+melrose_func_fast.sdc   158224    0a5522e94a26ed11f8507828723f92332355a8ffb8b489e91f27eef9338625ea
+melrose_shift_fast.sdc  158845    a207838ab6d9a0f8c6bbb2f531df45acd1f44b715554e434875e318db727cc2b
+======================  ========  ================================================================
+
+Final revision (r24's manifest line, without the checkout's folder:
+``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco2_drc/6_final.odb, design inputs of 340bba1, built at 11605f3``):
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             69653078  07c9c2f4190c4cbf53ca33aca8805774efaf7222209e1ab0779e434195bc6cc2
+melrose.lef             123181    fc5ece1279f6cd2a1cb609b1e4e4e05383652d0e03b143c5910ce9725691324c
+melrose.v               6354226   ecfa3748ba35906dd3df0ecb98e4ae5f7337c4c4b9bd99b6f96e40093f8c1b1c
+melrose_lvs.v           7936994   47dca23990b81b16f0905852a29879a0b5f3ffaf719edfd6f6a587f205e42769
+melrose_slow.lib        262948    fa87da51259098bc4c33b6a745c2660193b1769c3ee40e570348903b9c999953
+melrose_slow.spef       60435978  d15cc356d8704a938d182e5180c436e11e643950b399398fdccdfddc68abc1fa
+melrose_func_slow.sdc   157790    821c9fbe5a1463b8308df53523d37fd3396aa063b7d53e3ce05f9d51eddc7b8c
+melrose_shift_slow.sdc  158415    318fac783810c9e1dded8bc97399ae31b5c9121822f30d4908cc5f96b24cb62a
+melrose_typ.lib         262956    86250cf1d3217d53f3eb1fd430f09f5a525741f43a8f428878e42a042de17793
+melrose_typ.spef        60435975  1c978c8b0c7a79f6516be325c871f586b9b1c0d5ec2f24916385c3c97990da4c
+melrose_func_typ.sdc    158224    02dce41138a2efcd62beecaae3ced6580f569426314eb5c12c8628144b16f44b
+melrose_shift_typ.sdc   158845    596abd4ff7a7cadf927bf8127936fea9e9cb094fe0c49dd2d86e7e99e9520a67
+melrose_fast.lib        262969    e997f859459511cce72ac57ff565b400d48b701e9fa851fc943e07bd40da507c
+melrose_fast.spef       60435978  0b6cea0672757ac75ee2c11aa008ab2d117b2c6177a64b0c1a894484f3d9bd6c
+melrose_func_fast.sdc   160458    4a0830b33024be7f8a87d7f41f6f222b2096d3c267bbecedddc47ddf322bec0b
+melrose_shift_fast.sdc  161081    b93c0340fe3aaa1cc103c7bb1d92fe355f87c06222533043050efc6ce46a149c
+======================  ========  ================================================================
 
 Release 1.2
 -----------

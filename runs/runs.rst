@@ -779,3 +779,27 @@ that the run did not reach.
      - -
      - -
      - ``r23_early_tool_retry.txt``
+   * - r24
+     - base
+     - 11605f3
+     - release 1.2.1 signed off: ``make signoff`` on a clean checkout ended with ``MAKE SIGNOFF PASSED``; ECO 2 as in r22 (151 cells added, 2 removed); sign-off 31 passed
+     - +0.149
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 151 added
+     - 813,325 um2, 51.4 %
+     - ``r24_release_1.2.1_signoff.rst``
+   * - r24
+     - final
+     - 11605f3
+     - release 1.2.1 signed off, as the base (152 cells added, 2 removed); sign-off 31 passed
+     - +0.121
+     - 0
+     - +0.031
+     - -
+     - 0
+     - 152 added
+     - 873,688 um2, 55.2 %
+     - ``r24_release_1.2.1_signoff.rst``

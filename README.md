@@ -8,11 +8,11 @@ cycle. It is delivered in two revisions in one outline of 2080 x 1300 um:
 `melrose_base`, and `melrose_final` with the scalar AES-32 and SHA-256
 instructions.
 
-Release 1.2.1 (below) is the release to use. Its one `make signoff`
-(r22) failed on the record of the excepted endpoints alone, and `signoff
-run --release` passes on its databases after that figure was recorded
-(`2bfab4c`), so it is not signed off by the rule of one passing run.
-Release 1.2 (r20) is the last release signed off by that rule.
+Release 1.2.1 (below) is the signed-off state of both revisions: one
+`make signoff` from a clean checkout of the release line's commit
+`11605f3` (run r24, `runs/r24_release_1.2.1_signoff.rst`) ended with
+`MAKE SIGNOFF PASSED`, with `SIGNOFF PASS` on both revisions and the
+locked limits.
 
 Release 1.2 (design inputs of commit `cd978a1`, run r20) is release 1.1 with ECO 1, the fix
 of the boot seed defect, made as a late change on release 1.1's closing
@@ -30,9 +30,10 @@ late change on release 1.2's closing databases. It is release 1.2.1, made
 on the release line, whose commits the main line holds as the second parent
 of its merges of `release-1.2-eco2`. There `make signoff` rebuilds release
 1.1's and 1.2's closing databases from their scripts, applies ECO 2 and
-judges it at each revision's own level with the locked limits (run r22,
-`runs/r22_release_1.2.1.rst`, from a clean checkout of the release line's
-commit `834043b`). Release notes: `doc/release.rst`.
+judges it at each revision's own level with the locked limits (runs r22,
+`runs/r22_release_1.2.1.rst`, on `834043b`, and r24, on `11605f3`, both
+from clean checkouts of the release line). Release notes:
+`doc/release.rst`.
 
 The main line is on its way to release 1.3, a new implementation of both
 revisions in the same floorplan with a balanced `clk` tree and spare cells
@@ -70,7 +71,8 @@ above.
 
 Release 1.2.1's figures come from r22: `make signoff NUM_CORES=6
 SIGNOFF_ARGS=--release` on a clean checkout of `834043b` with the lock
-beside it. Release 1.2's come from r20 (`make signoff` on a clean checkout
+beside it. r24, the same command on a clean checkout of `11605f3`, gave the
+same figures to the digits shown. Release 1.2's come from r20 (`make signoff` on a clean checkout
 of `cd978a1`, then `--release` on its ECO databases).
 
 | target | specification | base 1.2 (r20) | final 1.2 (r20) | base 1.2.1 (r22) | final 1.2.1 (r22) |
@@ -103,8 +105,8 @@ the sign-off power check's over the workload. Run records:
 
 ## Status
 
-Release 1.2.1's figures come from the release line's commit `834043b`
-(r22) and the `--release` runs at `2bfab4c`. Release 1.2's figures come
+Release 1.2.1's figures come from the release line's commits `834043b`
+(r22) and `11605f3` (r24), whose sign-off figures are the same. Release 1.2's figures come
 from commit `cd978a1` (r20), release 1.1's
 from `c61c585` (r18). After `cd978a1`, `19f9829` adds the clock reports of
 the ECO levels, and the commits up to `7e6bb5f` change documents, run
@@ -113,6 +115,12 @@ under Main line below.
 
 Closed:
 
+- Sign-off of release 1.2.1 (r24, release line `11605f3`): one `make
+  signoff NUM_CORES=6 SIGNOFF_ARGS=--release` from a clean checkout, with
+  the lock beside it, ended with `MAKE SIGNOFF PASSED` in 207 minutes:
+  `SIGNOFF PASS` on both revisions (31 passed), own checks, hand-off
+  read-back and the three revision comparisons, with r22's figures. Its
+  hand-off manifest is in `doc/release.rst` (Views of release 1.2.1).
 - Release 1.2.1 (r22, release line `834043b`): `make signoff` on a clean
   checkout rebuilt releases 1.1 and 1.2 (GDS equal to their manifests),
   applied ECO 2 (151 and 152 cells added, 2 removed, none moved) and judged
@@ -162,11 +170,9 @@ Closed:
 
 Open:
 
-- Release 1.2.1's `make signoff` ended with `MAKE SIGNOFF FAILED` on the
-  record alone, so its release verdict comes from a second run on the same
-  databases, not from one command. `ID` keeps release 1.2's values, and
-  no second build of release 1.2.1's views has been compared with its
-  manifest.
+- `ID` keeps release 1.2's values, so software cannot tell release 1.2.1
+  from 1.2. Release 1.2.1's views were written in r22 and r24, but only
+  r24's manifest was kept, so no second build has been compared with it.
 - The `clk` register spread is 0.355 ns (base) and 0.627 ns (final) in
   r18 against the plan's budget of 0.30 ns (0.643 and 0.866 ns in release
   1.0). Sign-off's slack, port skew and clock-pin slew pass.
