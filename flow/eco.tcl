@@ -5,17 +5,12 @@ source [file join [file dirname [info script]] clock_skew.tcl]
 # trunks whatever their rule. Each tap's mean register arrival is read
 # again here on the extracted wires, and whole stages go ahead of the early
 # taps. It runs as the routed database is opened (eco_open.tcl), timed on
-# the sign-off parasitics, since the resizer stops on nets changed behind
-# its estimates (EST-0104). The stages count as added cells when the
-# database is closed, so that they are legalized and routed.
+# the sign-off parasitics (load_parasitics in eco_open.tcl). The stages
+# count as added cells when the database is closed, so that they are
+# legalized and routed.
 proc eco_prepare {} {
   suppress_message STA 1651
-  balance_taps {
-    estimate_parasitics -global_routing
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-    }
-  } "on extraction" eco_trim
+  balance_taps load_parasitics "on extraction" eco_trim
   unsuppress_message STA 1651
   set ::eco_prepared {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -12,30 +12,37 @@ set_dont_use $::env(DONT_USE_CELLS)
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 
-# A stage may change the routed database on the sign-off parasitics before
-# the resizer's estimates start (eco.tcl: the register tree).
-if {[llength [info procs ::eco_prepare]]} {
-  ::eco_prepare
-}
-
 # PARASITICS
 # The sign-off command's own extraction of this database is read for each
 # corner over the global route estimate, which stays in use only for the
 # nets that the resizer changes. Without it the resizer would time a
 # changed net with no wire. The flow's extraction read setup about 0.5 ns
 # better than sign-off (r06).
-log_cmd estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-}
-
+# Once parasitics are estimated, the estimator records each net that a
+# database edit touches, and a resizer command stops on a record that is
+# not empty (EST-0104, inconsistent parasitics state). The global route
+# estimate leaves the record as it is; the placement estimate clears it.
+# So each load starts with a placement estimate, which the global route
+# estimate and the extraction then replace, and a cell made or changed
+# with odb calls (the tap stages of eco.tcl, the SRAM branch root) leaves
+# no record for the resizer commands after the next load.
 proc load_parasitics {} {
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
   }
   sta::worst_slack_cmd max
 }
+
+# A stage may change the routed database on the sign-off parasitics before
+# the resizer starts (eco.tcl: the tap stages).
+if {[llength [info procs ::eco_prepare]]} {
+  ::eco_prepare
+}
+
+puts "Parasitics: placement estimate, global route estimate, sign-off extraction at $::env(CORNERS)"
+load_parasitics
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
