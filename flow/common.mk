@@ -123,6 +123,14 @@ export MELROSE_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+# Share of Metal5 that global route holds back (global_route_pre.tcl). On
+# the base revision the fetch channel's horizontal wires cross the
+# TopMetal1 straps, whose via stacks to every rail take Metal5 tracks, and
+# at 0.05 one GCell edge there stayed one wire over its capacity after 60
+# congestion iterations (r25: GRT-0116 at x = 626 to 634 um, y = 266 to 274 um;
+# the column x = 626 to 634 um held all the overflow from iteration 10 on).
+# The base holds none back; the final revision routed at 0.05.
+export MELROSE_METAL5_ADJUSTMENT ?= 0.05
 # Metal2 has four times the sheet resistance of Metal4, so the most
 # critical nets are steered to Metal4 and Metal5.
 export ENABLE_RESISTANCE_AWARE = 1

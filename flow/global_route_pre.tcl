@@ -23,10 +23,13 @@ source [file join [file dirname [info script]] sram_antenna.tcl]
 # under the data row and in the fetch channel, and the incremental global
 # route after repair then ran for over half an hour without ending. Set
 # here and not in FASTROUTE_TCL, which the placer reads too.
+# Metal5 carries no cell or SRAM pin, so what it holds back is margin for
+# the detailed router alone; MELROSE_METAL5_ADJUSTMENT sets it for each
+# revision (flow/common.mk).
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 $::env(MELROSE_METAL5_ADJUSTMENT)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # TIMING REPAIR
