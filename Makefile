@@ -218,16 +218,18 @@ $(addprefix eco-,$(REVISIONS)): eco-%: gds-%
 # LAST VIOLATIONS
 # A round on the repaired database (variant eco), timed on the sign-off
 # command's extraction of it, that moves far-end loads over the slew limit
-# behind a repeater and repairs the hold endpoints left. It writes the flow
+# behind a repeater, repairs the hold endpoints left and routes again the
+# nets that the extraction reads as open (scripts/open_nets.py). It writes the flow
 # variant eco_fix, on which the DRC marker round below runs. With nothing
 # to mend it only reroutes and writes the same cells.
 fix_parasitics = $(BUILD_DIR)/signoff_pre_fix/$(1)/parasitics
 $(addprefix eco-fix-,$(REVISIONS)): eco-fix-%:
 	-signoff run signoff/$*.toml --only parasitics -D build=$(BUILD_DIR) -D variant=eco --out $(BUILD_DIR)/signoff_pre_fix/$*
 	test -s $(call fix_parasitics,$*)/slow_1p08V_125C.spef && test -s $(call fix_parasitics,$*)/fast_1p32V_m40C.spef
+	$(PYTHON) scripts/open_nets.py $(BUILD_DIR)/signoff_pre_fix/$*/report.json $(BUILD_DIR)/signoff_pre_fix/$*/open_nets.txt
 	$(call orfs,$*) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
 	  ECO_DB=$(call eco_results,$*)/6_final.odb ECO_SPEF_SLOW=$(call fix_parasitics,$*)/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(call fix_parasitics,$*)/fast_1p32V_m40C.spef
+	  ECO_SPEF_FAST=$(call fix_parasitics,$*)/fast_1p32V_m40C.spef ECO_OPEN_NETS=$(BUILD_DIR)/signoff_pre_fix/$*/open_nets.txt
 	cp $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_1_fill.sdc $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.sdc
 	$(call orfs,$*) FLOW_VARIANT=eco_fix do-6_report do-gds
 

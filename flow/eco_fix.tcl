@@ -203,6 +203,25 @@ foreach corner $::env(CORNERS) {
 report_corners repaired
 
 
+# NETS THAT EXTRACTION READS OPEN
+# The sign-off command's extraction of the repaired database can find a
+# net's wires in pieces, with no or partial parasitics (scripts/open_nets.py
+# lists them). Each such net loses its wires here and is routed again with
+# the round's other changes. The wires go after the last resizer command,
+# so that the estimator has nothing to record.
+set open_nets 0
+foreach name [split [string trim [read [open $::env(ECO_OPEN_NETS)]]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name, which the extraction reads open, is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr open_nets
+}
+puts "Nets that the extraction reads open, routed again: $open_nets"
+
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
