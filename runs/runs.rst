@@ -803,3 +803,27 @@ that the run did not reach.
      - 152 added
      - 873,688 um2, 55.2 %
      - ``r24_release_1.2.1_signoff.rst``
+   * - r25
+     - base
+     - 0a8ba50, 64de860, 80654a3
+     - main line's ``make signoff``: global route stopped with one Metal5 overflow at 0a8ba50 (GRT-0116); from global route again at 64de860 with no Metal5 held back: no overflow, detailed route clean, repair round passed its resizer steps; stopped at the last-violation round, whose extraction reads 54 nets open (the spare tie net and 53 of the top ``clk`` tree)
+     - -0.041 (global route, flow estimate)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``r25_main_signoff.rst``
+   * - r25
+     - final
+     - 0a8ba50, 80654a3
+     - main line's ``make signoff``: detailed route clean, repair round passed its resizer steps (its own view +0.179 ns setup); stopped at the last-violation round, whose extraction reads 54 nets of the top ``clk`` tree open, their Metal5 trunks lost in the repair round's routing
+     - +0.005 (global route, flow estimate)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``r25_main_signoff.rst``

@@ -42,8 +42,13 @@ revisions in the same floorplan with a balanced `clk` tree and spare cells
 one, which runs their tests. ECO 2's patches, stage and net finder stay in
 the tree (`eco/eco2/`, `flow/eco2.tcl`, `flow/eco2.targets`,
 `scripts/eco_find.py`) outside this line's build and CI, and run at the
-release line's commit `834043b`. Release 1.3 has not been routed or
-signed off.
+release line's commit `834043b`. Release 1.3 is not signed off: its
+`make signoff` does not yet pass. In r25 (`runs/r25_main_signoff.rst`)
+both revisions routed with no violation and passed the repair round's
+resizer steps, and both stopped at the start of the last-violation round,
+whose sign-off extraction reads 54 nets open on each revision, 53 of them
+nets of the top `clk` tree whose Metal5 trunks the repair round's routing
+lost.
 
 Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect
 (review row DR-39 against DR-8), and releases up to 1.2 the four defects
@@ -66,6 +71,10 @@ above.
 |---|---|
 | ![base, top tree, taps and spare groups](runs/img/r21_base_clock_tree.png) | ![final, top tree, taps and spare groups](runs/img/r21_final_clock_tree.png) |
 | ![base, spare group x07_y03](runs/img/r21_base_spare_group.png) | ![final, spare group x07_y03](runs/img/r21_final_spare_group.png) |
+
+| main line routed, base (r25, before the repair round) | main line routed, final (r25) |
+|---|---|
+| ![base revision, r25](runs/img/r25_base_routed.png) | ![final revision, r25](runs/img/r25_final_routed.png) |
 
 ## Targets and results
 
@@ -111,7 +120,8 @@ from commit `cd978a1` (r20), release 1.1's
 from `c61c585` (r18). After `cd978a1`, `19f9829` adds the clock reports of
 the ECO levels, and the commits up to `7e6bb5f` change documents, run
 records and `runs/signoff.csv` only. The main line after them is listed
-under Main line below.
+under Main line below; its flow figures come from r25, on `0a8ba50`,
+`64de860` and `80654a3`.
 
 Closed:
 
@@ -198,6 +208,12 @@ Open:
   unstitched chains (signoff 1.6d, run r23,
   `runs/r23_early_tool_retry.txt`). The main line runs `--early` only on
   placed databases, with stitched chains.
+- `make signoff` on the main line fails (r25): both revisions stop at
+  the last-violation round, where the sign-off extraction reads 54 nets
+  open, 53 of them top `clk` tree nets opened by the repair round's
+  routing (Main line below).
+- `make image-REV` writes no picture where the folder `build/flow` does
+  not exist, and still ends with status 0.
 - The four-state reset check runs on the RTL only. On a netlist it reports
   X on the subordinate's response registers and one scan output, which
   have no reset by design.
@@ -265,9 +281,34 @@ Main line after release 1.2, towards release 1.3:
   at the clock tree stage (r18 at the same stage: 50.26 % and 53.97 %).
   `signoff run --early` passes its four checks on both revisions with the
   spares in.
-- Not run on the merged sources: the flow beyond global routing, so there
-  is no routed database yet, and with it no gate simulation, equivalence,
-  timing, power or layout check. Nothing of release 1.3 is closed.
+- r25 (`runs/r25_main_signoff.rst`) ran `make signoff
+  SIGNOFF_ARGS=--record` on these sources, restarting a stage where a
+  commit changed it. On `990d691` the repair round stopped at its first
+  resizer command (`EST-0104`, inconsistent parasitics state);
+  `0a8ba50` clears the estimator's record of edited nets in
+  `load_parasitics`, and both revisions' repair rounds then ran through.
+  The base revision's global route ended one Metal5 wire over capacity
+  in the fetch channel (`GRT-0116`); `64de860` holds back no Metal5 there
+  (`MELROSE_METAL5_ADJUSTMENT`), and the base then routed with no
+  overflow. Detailed route ended with no violation on both revisions.
+  `80654a3` makes the last-violation round route again the nets that the
+  sign-off extraction reads open (`scripts/open_nets.py`).
+- Both revisions stop at the start of the last-violation round: the
+  sign-off extraction of the repair round's result reads 54 nets open on
+  each (the base revision's spare tie net `spare_x11_y02_tielo_0_net` and
+  53 nets of the top `clk` tree and its tap stages), and the report names
+  only five of them, so `scripts/open_nets.py` stops the target. The tree
+  nets are open in the database: `clk_top_port_1_out` lost its 199.2 um
+  Metal5 trunk in the repair round, although neither of its buffers
+  changed and the round's detailed route reported no violation. The
+  cause is not yet established.
+- Not run on the merged sources: the last-violation and DRC marker
+  rounds, and with them any closing database, sign-off run (timing,
+  power, layout, DRC, LVS, gate simulation, equivalence), hand-off view,
+  clock report, own check on a layout and revision comparison.
+  `runs/signoff.csv` still holds release 1.2's figures, and its
+  `melrose_base_eco1` and `melrose_final_eco1` rows name levels that this
+  line no longer builds. Nothing of release 1.3 is closed.
 
 ## Tools
 
