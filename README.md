@@ -268,7 +268,8 @@ Main line after release 1.2, towards release 1.3:
   `1b28108`, with `GLOBAL_PLACEMENT_ARGS=-overflow 0.19` set in the
   environment, it passed 5 of 5 in 11.7 minutes. On `777f165`, with no
   setting in the environment, it passed 5 of 5 in 15.8 minutes beside a
-  `make signoff` run of the release line.
+  `make signoff` run of the release line. On `2ac01fa`, on an otherwise
+  idle machine, it passed 5 of 5 in 21.8 minutes.
 - `536eeaf` puts release 1.3's `clk` tree and spare cells into the flow
   (plan, Clock tree structure and Spare cells; review rows R13-1 to
   R13-5), and the commits after it keep the top tree's wire rule through
