@@ -106,19 +106,37 @@ log_cmd global_route -end_incremental -allow_congestion -congestion_report_file 
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-clear_congested_guides
-log_cmd detailed_route {*}$route_args
+
+# NETS ON A NON-DEFAULT RULE
+# Detailed route does not keep the wires of a routed net on a non-default
+# rule (CLK_TOP, flow/clock_top.tcl) whole: after a round some of those
+# nets are open, though the router reports no violation. On the platform's
+# gcd with 40 nets on a double-width rule, a round with no edits left 9 of
+# them open, and none when their wires were removed first. So each
+# detailed route below starts with those nets unrouted and routes them
+# from their guides.
+proc route_detailed {args} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "Nets on a non-default rule routed again: $unrouted"
+  clear_congested_guides
+  log_cmd detailed_route {*}$args
+}
+route_detailed {*}$route_args
 
 # ANTENNAS
 set iteration 1
 if {[repair_antennas]} {
-  clear_congested_guides
-  log_cmd detailed_route {*}$route_args
+  route_detailed {*}$route_args
 }
 while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  clear_congested_guides
-  log_cmd detailed_route {*}$route_args
+  route_detailed {*}$route_args
   incr iteration
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
