@@ -114,6 +114,27 @@ foreach name [lsort -unique $slow_ports] {
 }
 puts "Input ports given a driver: $port_drivers"
 
+# The buffer takes every load of the port's net. On the base of r26
+# test_mode reached 69 buffers across the core, which the first round had
+# put before its loads, and the new sg13g2_buf_8 read up to 1.477 ns at
+# them at sign-off against 1.0 (2.146 ns at 135 pins on the final). So
+# the resizer repairs each new net, with the margins of the first round's
+# repair_design; in r26's trial of this round it added 2 and 3 buffers
+# there, and sign-off's electrical check passed on both revisions. It
+# does so on placement estimates: repair_design on the
+# global route stopped here on other nets whose routes miss a pin
+# (RSZ-0074), and the placement estimate also clears the estimator's
+# record of the odb edits above.
+if {$port_drivers > 0} {
+  estimate_parasitics -placement
+  set insts_before [llength [$block getInsts]]
+  for {set i 1} {$i <= $port_drivers} {incr i} {
+    rsz::repair_net_cmd [get_nets eco_port_drive_${i}_net] 0 20.0 20.0
+  }
+  puts "Cells added by the repair of the port drivers' nets: [expr {[llength [$block getInsts]] - $insts_before}]"
+  load_parasitics
+}
+
 # SLEW AT THE FAR END
 # The repair round buffers a load whose input is over the slew limit right
 # before it, where the new buffer's input and the diode beside it still see
