@@ -114,10 +114,11 @@ foreach name [lsort -unique $slow_ports] {
 }
 puts "Input ports given a driver: $port_drivers"
 
-# The buffer takes every load of the port's net. On the base of r26
-# test_mode reached 69 buffers across the core, which the first round had
-# put before its loads, and the new sg13g2_buf_8 read up to 1.477 ns at
-# them at sign-off against 1.0 (2.146 ns at 135 pins on the final). So
+# The buffer takes every load of the port's net. In r26 test_mode reached
+# 69 buffers across the core on the base and 68 on the final, which the
+# first round had put before its loads, and at sign-off their inputs
+# behind the new sg13g2_buf_8 read up to 1.477 ns against 1.0 (2.146 ns
+# at 135 pins, diodes included, on the final). So
 # the resizer repairs each new net, with the margins of the first round's
 # repair_design; in r26's trial of this round it added 2 and 3 buffers
 # there, and sign-off's electrical check passed on both revisions. It

@@ -128,8 +128,9 @@ routed database before the repair round, with its 199.2 um Metal5 trunk
 from x = 1658.4 to 1857.6 um at y = 832.86 um, and has 20.2 um after it,
 the Metal5 path reduced to one point. The net joins two buffers of the
 tree, neither of which the round changed, and the round's detailed route
-ended with no violation. Why the round's routing loses these trunks has
-not been established.
+ended with no violation. Why the round's routing loses these trunks was
+not established in this run; r26 (``r26_main_signoff.rst``) traces it to
+detailed route on nets with a non-default rule that are already routed.
 
 Not run on these sources: the last-violation and DRC marker rounds, the
 sign-off of a closing database (timing, power, layout, DRC, LVS, gate

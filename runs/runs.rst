@@ -827,3 +827,27 @@ that the run did not reach.
      - -
      - -
      - ``r25_main_signoff.rst``
+   * - r26
+     - base
+     - 904d3d8
+     - main line's ``make signoff`` from r25's routed database: top tree nets routed again in each post-route round, no open net after either round; DRC marker round clean; sign-off 27 passed, failed ``slack`` and ``electrical`` (38 pins over at slow, worst 1.477 ns behind ``test_mode``'s port driver); trial of the last-violation round with ``b99844e``: ``electrical`` passed, setup -0.114
+     - -0.113
+     - -0.113
+     - +0.020
+     - -
+     - 0
+     - -
+     - 829,230 um2, 52.4 %
+     - ``r26_main_signoff.rst``
+   * - r26
+     - final
+     - 904d3d8
+     - as the base; sign-off 28 passed, failed ``electrical`` (135 pins over at slow, worst 2.146 ns); trial with ``b99844e``: ``parasitics``, ``electrical`` and ``slack`` passed (setup +0.180, hold +0.032)
+     - +0.165
+     - 0
+     - +0.032
+     - -
+     - 0
+     - -
+     - 864,173 um2, 54.6 %
+     - ``r26_main_signoff.rst``

@@ -43,12 +43,16 @@ one, which runs their tests. ECO 2's patches, stage and net finder stay in
 the tree (`eco/eco2/`, `flow/eco2.tcl`, `flow/eco2.targets`,
 `scripts/eco_find.py`) outside this line's build and CI, and run at the
 release line's commit `834043b`. Release 1.3 is not signed off: its
-`make signoff` does not yet pass. In r25 (`runs/r25_main_signoff.rst`)
-both revisions routed with no violation and passed the repair round's
-resizer steps, and both stopped at the start of the last-violation round,
-whose sign-off extraction reads 54 nets open on each revision, 53 of them
-nets of the top `clk` tree whose Metal5 trunks the repair round's routing
-lost.
+`make signoff` does not yet pass. In r26 (`runs/r26_main_signoff.rst`,
+on `904d3d8`) both revisions reached their closing databases and the
+whole sign-off run. It failed `electrical` on both (slew at the loads of
+`test_mode`'s port driver, up to 1.477 ns on the base and 2.146 ns on
+the final against 1 ns) and `slack` on the base (setup -0.113 ns at slow
+on one endpoint). `b99844e` repairs the port driver's net; on r26's
+repair-round databases that round then passed `electrical` on both
+revisions and `slack` on the final, and the base still missed setup by
+0.114 ns (`signoff run --only parasitics,electrical,slack`). No `make
+signoff` has run on `b99844e`.
 
 Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect
 (review row DR-39 against DR-8), and releases up to 1.2 the four defects
@@ -72,9 +76,9 @@ above.
 | ![base, top tree, taps and spare groups](runs/img/r21_base_clock_tree.png) | ![final, top tree, taps and spare groups](runs/img/r21_final_clock_tree.png) |
 | ![base, spare group x07_y03](runs/img/r21_base_spare_group.png) | ![final, spare group x07_y03](runs/img/r21_final_spare_group.png) |
 
-| main line routed, base (r25, before the repair round) | main line routed, final (r25) |
+| main line closing database, base (r26) | main line closing database, final (r26) |
 |---|---|
-| ![base revision, r25](runs/img/r25_base_routed.png) | ![final revision, r25](runs/img/r25_final_routed.png) |
+| ![base revision, r26](runs/img/r26_base_closing.png) | ![final revision, r26](runs/img/r26_final_closing.png) |
 
 ## Targets and results
 
@@ -120,8 +124,8 @@ from commit `cd978a1` (r20), release 1.1's
 from `c61c585` (r18). After `cd978a1`, `19f9829` adds the clock reports of
 the ECO levels, and the commits up to `7e6bb5f` change documents, run
 records and `runs/signoff.csv` only. The main line after them is listed
-under Main line below; its flow figures come from r25, on `0a8ba50`,
-`64de860` and `80654a3`.
+under Main line below; its flow and sign-off figures come from r26, on
+`904d3d8`, and the trial of the last-violation round from `b99844e`.
 
 Closed:
 
@@ -208,10 +212,19 @@ Open:
   unstitched chains (signoff 1.6d, run r23,
   `runs/r23_early_tool_retry.txt`). The main line runs `--early` only on
   placed databases, with stitched chains.
-- `make signoff` on the main line fails (r25): both revisions stop at
-  the last-violation round, where the sign-off extraction reads 54 nets
-  open, 53 of them top `clk` tree nets opened by the repair round's
-  routing (Main line below).
+- `make signoff` on the main line fails (r26, on `904d3d8`). Misses of
+  its sign-off run: `electrical` on both revisions (input slew at the
+  buffers behind `test_mode`'s port driver: base 38 pins over, worst
+  1.477 ns; final 135 pins over, worst 2.146 ns; limit 1 ns, at slow) and
+  `slack` on the base (setup -0.113 ns at slow, one endpoint,
+  `u_lsu.memory_load` to `u_issue.pending[31]`). With `b99844e`'s
+  repair of the port driver's net, a trial of the last-violation round
+  on r26's databases passed `electrical` on both revisions and `slack` on
+  the final; the base still missed setup by 0.114 ns on the same
+  endpoint. No `make signoff` has run on `b99844e`.
+- Why detailed route loses wires of nets on a non-default rule that are
+  already routed is not established; the post-route rounds route those
+  nets again from their guides (`904d3d8`).
 - `make image-REV` writes no picture where the folder `build/flow` does
   not exist, and still ends with status 0.
 - The four-state reset check runs on the RTL only. On a netlist it reports
@@ -224,8 +237,9 @@ Open:
   In 7 (base) and 10 (final) of the regions with gated and free registers
   their means differ by more than 0.05 ns (at most 0.080 ns). The SRAM
   branch root ladder has one step of 0.103 ns, over the plan's 0.1 ns.
-  Detailed routing, the post-route rounds and sign-off of release 1.3 have
-  not been run.
+  On r26's closing databases the clock reports read a `clk` register
+  spread of 0.195 ns (base) and 0.242 ns (final) and an SRAM clock offset
+  of 0.759 and 0.780 ns at slow; those databases are not signed off.
 
 Main line after release 1.2, towards release 1.3:
 
@@ -294,22 +308,22 @@ Main line after release 1.2, towards release 1.3:
   overflow. Detailed route ended with no violation on both revisions.
   `80654a3` makes the last-violation round route again the nets that the
   sign-off extraction reads open (`scripts/open_nets.py`).
-- Both revisions stop at the start of the last-violation round: the
-  sign-off extraction of the repair round's result reads 54 nets open on
-  each (the base revision's spare tie net `spare_x11_y02_tielo_0_net` and
-  53 nets of the top `clk` tree and its tap stages), and the report names
-  only five of them, so `scripts/open_nets.py` stops the target. The tree
-  nets are open in the database: `clk_top_port_1_out` lost its 199.2 um
-  Metal5 trunk in the repair round, although neither of its buffers
-  changed and the round's detailed route reported no violation. The
-  cause is not yet established.
-- Not run on the merged sources: the last-violation and DRC marker
-  rounds, and with them any closing database, sign-off run (timing,
-  power, layout, DRC, LVS, gate simulation, equivalence), hand-off view,
-  clock report, own check on a layout and revision comparison.
-  `runs/signoff.csv` still holds release 1.2's figures, and its
-  `melrose_base_eco1` and `melrose_final_eco1` rows name levels that this
-  line no longer builds. Nothing of release 1.3 is closed.
+- r26 (`runs/r26_main_signoff.rst`) ran `make signoff
+  SIGNOFF_ARGS=--record` on `904d3d8` from r25's routed databases, whose
+  inputs are unchanged. r25's 53 open nets of the top `clk` tree on each
+  revision all carry the wire rule `CLK_TOP`: detailed route on an
+  already routed database does not keep such nets connected, as the
+  trial `runs/r26_ndr_reroute_trial.sh` shows on the platform's gcd (0
+  nets open after the first route, 9 after a round with no edits, 0 when
+  the ruled nets' wires are removed first). `904d3d8` removes them before
+  each detailed route of a post-route round. In r26 the sign-off
+  extraction then found no open net after either round but the base's
+  spare tie net, which the last-violation round routed again. The sign-off
+  deck passed both revisions' last-violation databases, which became the
+  closing databases. Sign-off, own checks and revision comparison: see
+  Open and the run record. `runs/signoff.csv` holds r26's figures of
+  both revisions; its `melrose_base_eco1` and `melrose_final_eco1` rows
+  are release 1.2's and name levels that this line no longer builds.
 
 ## Tools
 
