@@ -13,8 +13,8 @@ repair round (variant ``eco``) and all stages after it ran in this run.
 Cause of r25's open nets
 ------------------------
 
-After r25's repair round, the sign-off extraction read 53 nets of the
-top ``clk`` tree and its tap stages open on each revision, though the
+After r25's repair round, the sign-off extraction read 53 (base) and 54
+(final) nets of the top ``clk`` tree and its tap stages open, though the
 round's detailed route reported no violation. All of them carry the wire
 rule ``CLK_TOP`` (double width and spacing, ``flow/clock_top.tcl``).
 The guides of ``clk_top_port_1_out`` were the same before and after the

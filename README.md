@@ -310,8 +310,9 @@ Main line after release 1.2, towards release 1.3:
   sign-off extraction reads open (`scripts/open_nets.py`).
 - r26 (`runs/r26_main_signoff.rst`) ran `make signoff
   SIGNOFF_ARGS=--record` on `904d3d8` from r25's routed databases, whose
-  inputs are unchanged. r25's 53 open nets of the top `clk` tree on each
-  revision all carry the wire rule `CLK_TOP`: detailed route on an
+  inputs are unchanged. r25's open nets of the top `clk` tree (53 on the
+  base, 54 on the final) all carry the wire rule `CLK_TOP`: detailed
+  route on an
   already routed database does not keep such nets connected, as the
   trial `runs/r26_ndr_reroute_trial.sh` shows on the platform's gcd (0
   nets open after the first route, 9 after a round with no edits, 0 when
