@@ -283,7 +283,8 @@ Main line after release 1.2, towards release 1.3:
   environment, it passed 5 of 5 in 11.7 minutes. On `777f165`, with no
   setting in the environment, it passed 5 of 5 in 15.8 minutes beside a
   `make signoff` run of the release line. On `2ac01fa`, on an otherwise
-  idle machine, it passed 5 of 5 in 21.8 minutes.
+  idle machine, it passed 5 of 5 in 21.8 minutes, and on `91c8aa3` in
+  19.9 minutes.
 - `536eeaf` puts release 1.3's `clk` tree and spare cells into the flow
   (plan, Clock tree structure and Spare cells; review rows R13-1 to
   R13-5), and the commits after it keep the top tree's wire rule through
