@@ -324,8 +324,7 @@ Main line after release 1.2, towards release 1.3:
   deck passed both revisions' last-violation databases, which became the
   closing databases. Sign-off, own checks and revision comparison: see
   Open and the run record. `runs/signoff.csv` holds r26's figures of
-  both revisions; its `melrose_base_eco1` and `melrose_final_eco1` rows
-  are release 1.2's and name levels that this line no longer builds.
+  both revisions, the two levels that this line's `make signoff` builds.
 
 ## Tools
 
