@@ -29,7 +29,7 @@ read_sdc $::env(CI_SDC)
 foreach query $empty_queries {
   fail "$::env(CI_SDC) matches nothing: $query"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # UNCONSTRAINED PATHS
 # Flags: inputs without delay, outputs without delay, multiple clocks,

@@ -13,7 +13,7 @@ if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
     read_spef -corner $corner $::env(CLOCK_SPEF)
   }
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
 

@@ -22,15 +22,13 @@ proc eco_prepare {} {
 
 source [file join [file dirname [info script]] eco_open.tcl]
 
-# A changed net is timed on its global route. On most nets that reads more
-# wire capacitance than extraction, but on the nets over the limit it read
-# a third less (r05), so slew and capacitance are repaired with a margin.
+# A changed net is timed on its global route with the flow's wire model
+# (eco_open.tcl), which is an estimate, so slew and capacitance are
+# repaired with a margin.
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 
-# The resizer buffers by its own wire model, which on some long nets reads
-# half the extracted capacitance (several SRAM outputs in r05), and leaves
-# them over the limit. Such a driver gets a buffer right after it, and a
-# load still over its slew limit gets one right before it.
+# A driver that repair_design leaves over its limit gets a buffer right
+# after it, and a load still over its slew limit gets one right before it.
 foreach pin [violating_pins output] {
   insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
     -buffer_name eco_drive -net_name eco_drive_net
@@ -82,11 +80,9 @@ foreach bterm [$block getBTerms] {
 # not mend and left buffers of the smallest size driving up to 300 fF. A
 # trial on r07's base took sign-off setup from -1.71 to -1.10 ns and TNS
 # from -1116 to -175 ns.
-# The nets that the repair changes are timed on their global route, and
-# routed they lost 0.03 to 0.04 ns against it on the base of r10 (the
-# repair's own view -0.003 ns, sign-off of its result -0.043 ns; the
-# last-violation round +0.013 against -0.016 ns), so it aims at a margin
-# of 0.05 ns.
+# The nets that the repair changes are timed on their global route, so it
+# aims at a margin of 0.05 ns. Each result is timed again on the sign-off
+# command's extraction after routing (Makefile, LAST VIOLATIONS).
 log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations

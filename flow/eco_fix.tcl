@@ -31,13 +31,9 @@ foreach net [$block getNets] {
 }
 
 # SETUP
-# The repair round times the nets that it changes on their global route,
-# and routed some came out slower: on the base of r10 its own view read
-# -0.003 ns after repair, and the sign-off extraction of its result
-# -0.043 ns. The endpoints left are repaired here on that extraction,
-# before any cell is made by hand, with the repair round's margin: this
-# round's own view read +0.013 ns on that base, and sign-off of its result
-# -0.016 ns.
+# The endpoints that the repair round left are repaired here on the
+# extraction of its result, before any cell is made by hand, with the
+# repair round's margin.
 log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
   -max_passes $::env(MELROSE_ECO_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 report_corners setup_repaired

@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(MELROSE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's wire model (flow/wire_rc.tcl), which the resizer's estimates of
+# the nets that it changes read. The platform's stock figures read long
+# Metal5 nets at about half their extracted capacitance.
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
