@@ -217,38 +217,74 @@ $(addprefix eco-,$(REVISIONS)): eco-%: gds-%
 
 # LAST VIOLATIONS
 # A round on the repaired database (variant eco), timed on the sign-off
-# command's extraction of it, that moves far-end loads over the slew limit
-# behind a repeater, repairs the hold endpoints left and routes again the
-# nets that the extraction reads as open (scripts/open_nets.py). It writes the flow
-# variant eco_fix, on which the DRC marker round below runs. With nothing
-# to mend it only reroutes and writes the same cells.
-fix_parasitics = $(BUILD_DIR)/signoff_pre_fix/$(1)/parasitics
+# command's extraction of it, that repairs the setup endpoints left, gives
+# the hold endpoints left a delay cell, moves far-end loads over the slew
+# limit behind a repeater and routes again the nets that the extraction
+# reads as open (scripts/open_nets.py). It writes the flow variant eco_fix,
+# on which the DRC marker round below runs. With nothing to mend it only
+# reroutes and writes the same cells.
+# Each round's result is extracted and timed by the sign-off command
+# (parasitics, electrical and slack). Where one of those fails, another
+# round runs on that result and its extraction, up to ECO_FIX_ROUNDS; the
+# previous round's database is kept as the variant eco_fix_prev. A round
+# that leaves a miss after the last one is reported, and sign-off judges
+# the result.
+ECO_FIX_ROUNDS ?= 3
+fix_variant = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(2)
+check_status = $(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+  print(" ".join(checks[name]["status"] for name in sys.argv[2:]))'
 $(addprefix eco-fix-,$(REVISIONS)): eco-fix-%:
 	-signoff run signoff/$*.toml --only parasitics -D build=$(BUILD_DIR) -D variant=eco --out $(BUILD_DIR)/signoff_pre_fix/$*
-	test -s $(call fix_parasitics,$*)/slow_1p08V_125C.spef && test -s $(call fix_parasitics,$*)/fast_1p32V_m40C.spef
-	$(PYTHON) scripts/open_nets.py $(BUILD_DIR)/signoff_pre_fix/$*/report.json $(BUILD_DIR)/signoff_pre_fix/$*/open_nets.txt
-	$(call orfs,$*) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
-	  ECO_DB=$(call eco_results,$*)/6_final.odb ECO_SPEF_SLOW=$(call fix_parasitics,$*)/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(call fix_parasitics,$*)/fast_1p32V_m40C.spef ECO_OPEN_NETS=$(BUILD_DIR)/signoff_pre_fix/$*/open_nets.txt
-	cp $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_1_fill.sdc $(call work_home,$*)/results/ihp-sg13g2/$*/eco_fix/6_final.sdc
-	$(call orfs,$*) FLOW_VARIANT=eco_fix do-6_report do-gds
+	from=eco; check=$(BUILD_DIR)/signoff_pre_fix/$*; round=1; \
+	while :; do \
+	  test -s $$check/parasitics/slow_1p08V_125C.spef && test -s $$check/parasitics/fast_1p32V_m40C.spef || exit 1; \
+	  $(PYTHON) scripts/open_nets.py $$check/report.json $$check/open_nets.txt || exit 1; \
+	  if [ $$from = eco_fix ]; then \
+	    rm -rf $(call fix_variant,$*,eco_fix_prev) && mv $(call fix_variant,$*,eco_fix) $(call fix_variant,$*,eco_fix_prev) || exit 1; \
+	    from=eco_fix_prev; \
+	  fi; \
+	  echo "Last-violation round $$round on $$from"; \
+	  $(call orfs,$*) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix_$$round \
+	    ECO_DB=$(call fix_variant,$*,$$from)/6_final.odb ECO_SPEF_SLOW=$$check/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$$check/parasitics/fast_1p32V_m40C.spef ECO_OPEN_NETS=$$check/open_nets.txt || exit 1; \
+	  cp $(call fix_variant,$*,eco_fix)/6_1_fill.sdc $(call fix_variant,$*,eco_fix)/6_final.sdc || exit 1; \
+	  $(call orfs,$*) FLOW_VARIANT=eco_fix do-6_report do-gds || exit 1; \
+	  check=$(BUILD_DIR)/signoff_fix/$*_$$round; \
+	  signoff run signoff/$*.toml --only parasitics,electrical,slack -D build=$(BUILD_DIR) -D variant=eco_fix --out $$check; \
+	  verdict=$$($(check_status) $$check/report.json parasitics electrical slack) || exit 1; \
+	  echo "Last-violation round $$round, sign-off parasitics electrical slack: $$verdict"; \
+	  for status in $$verdict; do \
+	    case $$status in pass|fail) ;; *) exit 1 ;; esac; \
+	  done; \
+	  [ "$$verdict" = "pass pass pass" ] && break; \
+	  if [ $$round -ge $(ECO_FIX_ROUNDS) ]; then \
+	    echo "WARNING: the last-violation rounds leave a miss after $$round rounds: $$verdict"; break; \
+	  fi; \
+	  round=$$((round + 1)); from=eco_fix; \
+	done
 
 # DRC MARKERS
 # The router's checker passes a few spacings that the sign-off deck does
-# not (one Metal2 M2.b on the final revision in r11b). drc-round-REVISION
-# runs the sign-off command's DRC and extraction on the last-violation
-# round's database (variant DRC_FROM, eco_fix). Where the deck passes, that
-# database is copied unchanged as the variant DRC_TO (eco_drc); where it has
-# markers, the signal nets whose pins span a marker lose their wires and are
-# routed again (flow/drc_fix.tcl), and the result is the variant DRC_TO.
+# not (one Metal2 M2.b on the final revision in r11b). In make signoff the
+# last-violation round's database (variant DRC_FROM, eco_fix) is copied as
+# the variant DRC_TO (eco_drc), and the sign-off run's own DRC of it decides:
+# where the deck passes, it is the closing database; where it has markers,
+# the signal nets whose pins span a marker lose their wires and are routed
+# again (flow/drc_fix.tcl), the result replaces DRC_TO, and the sign-off
+# run, views, clock reports and own checks run again on it (closing-REVISION
+# below). drc-round-REVISION does the same with a sign-off run of DRC and
+# extraction alone, for a level whose sign-off runs apart (mk/eco2.mk).
 # Any other outcome of the DRC run (no report, no verdict) fails the target.
 # eco_drc is the closing database that sign-off, views and own checks read.
-# DRC_LEVEL names the sign-off configuration when it is not the revision's.
+# DRC_LEVEL names the sign-off configuration when it is not the revision's,
+# and DRC_MARKERS the sign-off run whose markers and extraction drc-fix reads.
 DRC_FROM ?= eco_fix
 DRC_TO ?= eco_drc
 DRC_LEVEL ?=
+DRC_MARKERS ?=
 drc_level = $(or $(DRC_LEVEL),$(1))
 drc_out = $(BUILD_DIR)/signoff_drc/$(call drc_level,$(1))
+drc_markers = $(or $(DRC_MARKERS),$(call drc_out,$(1)))
 drc_variant = $(call work_home,$(1))/results/ihp-sg13g2/$(1)/$(2)
 drc_status = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["drc"]["status"])'
 $(addprefix drc-round-,$(REVISIONS)): drc-round-%:
@@ -263,14 +299,14 @@ $(addprefix drc-round-,$(REVISIONS)): drc-round-%:
 	esac
 
 $(addprefix drc-fix-,$(REVISIONS)): drc-fix-%:
-	test -s $(call drc_out,$*)/parasitics/slow_1p08V_125C.spef && test -s $(call drc_out,$*)/parasitics/fast_1p32V_m40C.spef
+	test -s $(call drc_markers,$*)/parasitics/slow_1p08V_125C.spef && test -s $(call drc_markers,$*)/parasitics/fast_1p32V_m40C.spef
 	$(PYTHON) scripts/drc_nets.py --odb $(call drc_variant,$*,$(DRC_FROM))/6_final.odb \
-	  --out $(call drc_out,$*)/drc_nets.txt $(call drc_out,$*)/drc/*.lyrdb
+	  --out $(call drc_markers,$*)/drc_nets.txt $(call drc_markers,$*)/drc/*.lyrdb
 	rm -rf $(call drc_variant,$*,$(DRC_TO))
 	$(call orfs,$*) FLOW_VARIANT=$(DRC_TO) run RUN_SCRIPT=$(CURDIR)/flow/drc_fix.tcl RUN_LOG_NAME_STEM=6_0_drc_fix \
-	  ECO_DB=$(call drc_variant,$*,$(DRC_FROM))/6_final.odb DRC_NETS=$(call drc_out,$*)/drc_nets.txt \
-	  ECO_SPEF_SLOW=$(call drc_out,$*)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(call drc_out,$*)/parasitics/fast_1p32V_m40C.spef
+	  ECO_DB=$(call drc_variant,$*,$(DRC_FROM))/6_final.odb DRC_NETS=$(call drc_markers,$*)/drc_nets.txt \
+	  ECO_SPEF_SLOW=$(call drc_markers,$*)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(call drc_markers,$*)/parasitics/fast_1p32V_m40C.spef
 	cp $(call drc_variant,$*,$(DRC_TO))/6_1_fill.sdc $(call drc_variant,$*,$(DRC_TO))/6_final.sdc
 	$(call orfs,$*) FLOW_VARIANT=$(DRC_TO) do-6_report do-gds
 
@@ -297,12 +333,22 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 	signoff run signoff/$*.toml -D build=$(BUILD_DIR) -D variant=$(VARIANT) --out $(BUILD_DIR)/signoff/$* $(SIGNOFF_ARGS)
 
 own_checks_of = $(foreach check,scan-shift x-check layout-check antenna-strict spare-list,$(check)-$(1))
+closing_set = signoff-$(1) handoff-$(1) clock-report-$(1) $(call own_checks_of,$(1))
 $(addprefix closing-,$(REVISIONS)): closing-%:
 	$(MAKE) --no-print-directory eco-$*
 	$(MAKE) --no-print-directory eco-fix-$*
-	$(MAKE) --no-print-directory drc-round-$*
+	rm -rf $(call drc_variant,$*,$(DRC_TO)) && cp -a $(call drc_variant,$*,$(DRC_FROM)) $(call drc_variant,$*,$(DRC_TO))
 	status=0; \
-	$(MAKE) --no-print-directory -k -j6 signoff-$* handoff-$* clock-report-$* $(call own_checks_of,$*) || status=1; \
+	$(MAKE) --no-print-directory -k -j6 $(call closing_set,$*) || status=1; \
+	drc=$$($(drc_status) $(BUILD_DIR)/signoff/$*/report.json) || drc=unread; \
+	echo "sign-off DRC of $(DRC_FROM): $$drc"; \
+	case $$drc in \
+	  pass) ;; \
+	  fail) status=0; \
+	    $(MAKE) --no-print-directory drc-fix-$* DRC_MARKERS=$(BUILD_DIR)/signoff/$* || status=1; \
+	    if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory -k -j6 $(call closing_set,$*) || status=1; fi ;; \
+	  *) status=1 ;; \
+	esac; \
 	$(MAKE) --no-print-directory check-handoff-$* || status=1; \
 	exit $$status
 
