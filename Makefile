@@ -13,8 +13,9 @@ rtl_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; pri
 
 # ORFS
 # The flow ends with the post-route repair, which writes the variant eco,
-# the last-violation round on it, which writes the variant eco_fix, and
-# the DRC marker round on that, which writes the variant eco_drc.
+# the last-violation rounds on it, which write the variant eco_fix, and
+# the closing database eco_drc: eco_fix, with the nets at the sign-off
+# DRC's markers routed again where it has any (DRC MARKERS below).
 # Views, reports and sign-off read the last one.
 VARIANT ?= eco_drc
 work_home = $(BUILD_DIR)/$(1)

@@ -374,9 +374,11 @@ Rebuilding the views
 The views come from a clean checkout and the installed tools:
 
 - ``make closing-melrose_base`` runs the flow to GDS, the post-route repair
-  (flow variant ``eco``), the last-violation round (``eco_fix``) and the DRC
-  marker round (``eco_drc``), which is the closing database, and then the
-  sign-off command, the views, the clock report and the own checks on it.
+  (flow variant ``eco``) and the last-violation rounds (``eco_fix``), each
+  timed by the sign-off command's extraction, and copies the result as the
+  closing database (``eco_drc``). The sign-off command, the views, the
+  clock report and the own checks run on it; where the sign-off DRC has
+  markers, the nets at them are routed again and all of these run again.
   The same holds for ``melrose_final``.
 - ``make handoff`` writes both revisions' views, and ``make check-handoff``
   reads them back.

@@ -3,8 +3,8 @@ design = "designs/melrose_base.json"
 patience = 4
 
 # A run from another build folder: -D build=build/r04. The flow ends
-# with the post-route repair (variant eco), the last-violation round on
-# it (variant eco_fix) and the DRC marker round on that (variant eco_drc);
+# with the post-route repair (variant eco), the last-violation rounds on
+# it (variant eco_fix) and the closing database (variant eco_drc);
 # -D variant=eco_fix, eco or base reads a database before it.
 [vars]
 build = "build"
