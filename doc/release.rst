@@ -5,9 +5,13 @@ Towards release 1.3
 -------------------
 
 Release 1.3 will be a new implementation of both revisions in release 1.2's
-floorplan, with a balanced ``clk`` tree and spare cells. It has not been
-built yet; until then release 1.2.1, signed off by run r24, is the release
-to use.
+floorplan, with a balanced ``clk`` tree and spare cells. It is not signed
+off yet: no ``make signoff`` has run from a clean checkout of its sources.
+The last layout of it, run r27 (``runs/r27_main_signoff.rst``; stages up to
+the GDS on ``54f0ffc``, the rest on ``a346c97``), ended with ``MAKE SIGNOFF PASSED``, ``SIGNOFF
+PASS`` on both revisions. Until
+release 1.3 is signed off, release 1.2.1, signed off by run r24, is the
+release to use.
 
 Its sources carry release 1.2.1's function. ECO 1's RTL, model and test
 patches are applied once to ``rtl/``, ``model/`` and ``tb/`` (``fc96a07``),

@@ -851,3 +851,27 @@ that the run did not reach.
      - -
      - 864,173 um2, 54.6 %
      - ``r26_main_signoff.rst``
+   * - r27
+     - base
+     - 54f0ffc, a346c97
+     - main line's ``make signoff``: stages up to the GDS from a clean checkout of ``54f0ffc``, the rest on ``a346c97``, whose post-route rounds read the flow's wire model; repair round's result at -0.059 on the extraction, one last-violation round to +0.045 at sign-off (parasitics, electrical, slack passed); DRC clean at sign-off; SIGNOFF PASS (29 passed), own checks, hand-off read-back, revision comparison, MAKE SIGNOFF PASSED
+     - +0.045
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - -
+     - 829,669 um2, 52.4 %
+     - ``r27_main_signoff.rst``
+   * - r27
+     - final
+     - 54f0ffc, a346c97
+     - as the base; repair round's result at +0.166 on the extraction, one last-violation round (+0.165 at sign-off); SIGNOFF PASS (29 passed)
+     - +0.165
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - -
+     - 864,315 um2, 54.6 %
+     - ``r27_main_signoff.rst``

@@ -42,17 +42,18 @@ revisions in the same floorplan with a balanced `clk` tree and spare cells
 one, which runs their tests. ECO 2's patches, stage and net finder stay in
 the tree (`eco/eco2/`, `flow/eco2.tcl`, `flow/eco2.targets`,
 `scripts/eco_find.py`) outside this line's build and CI, and run at the
-release line's commit `834043b`. Release 1.3 is not signed off: its
-`make signoff` does not yet pass. In r26 (`runs/r26_main_signoff.rst`,
-on `904d3d8`) both revisions reached their closing databases and the
-whole sign-off run. It failed `electrical` on both (slew at the loads of
-`test_mode`'s port driver, up to 1.477 ns on the base and 2.146 ns on
-the final against 1 ns) and `slack` on the base (setup -0.113 ns at slow
-on one endpoint). `b99844e` repairs the port driver's net; on r26's
-repair-round databases that round then passed `electrical` on both
-revisions and `slack` on the final, and the base still missed setup by
-0.114 ns (`signoff run --only parasitics,electrical,slack`). No `make
-signoff` has run on `b99844e`.
+release line's commit `834043b`. Release 1.3 is not signed off yet: no
+`make signoff` has run from a clean checkout of its sources. In r27
+(`runs/r27_main_signoff.rst`) the stages up to the GDS ran from a clean
+checkout of `54f0ffc`, and `make signoff SIGNOFF_ARGS=--record` then ran
+on `a346c97` in the same build folder from the repair round on (the
+commits between change no input of the earlier stages). It ended with
+`MAKE SIGNOFF PASSED`: `SIGNOFF PASS` on `melrose_base` and
+`melrose_final` (29 passed each), own checks, hand-off read-back and
+revision comparison passed. The post-route rounds time the nets that they change on the
+flow's wire model (`3835bcd`; the platform's, which they read before,
+took r26's base to -0.113 ns), and each last-violation round is timed on
+the sign-off extraction and repeated where it misses (`a346c97`).
 
 Release 1.1 (commit `c61c585`, run r18) carries the boot seed defect
 (review row DR-39 against DR-8), and releases up to 1.2 the four defects
@@ -76,9 +77,9 @@ above.
 | ![base, top tree, taps and spare groups](runs/img/r21_base_clock_tree.png) | ![final, top tree, taps and spare groups](runs/img/r21_final_clock_tree.png) |
 | ![base, spare group x07_y03](runs/img/r21_base_spare_group.png) | ![final, spare group x07_y03](runs/img/r21_final_spare_group.png) |
 
-| main line closing database, base (r26) | main line closing database, final (r26) |
+| main line closing database, base (r27) | main line closing database, final (r27) |
 |---|---|
-| ![base revision, r26](runs/img/r26_base_closing.png) | ![final revision, r26](runs/img/r26_final_closing.png) |
+| ![base revision, r27](runs/img/r27_base_closing.png) | ![final revision, r27](runs/img/r27_final_closing.png) |
 
 ## Targets and results
 
@@ -124,11 +125,17 @@ from commit `cd978a1` (r20), release 1.1's
 from `c61c585` (r18). After `cd978a1`, `19f9829` adds the clock reports of
 the ECO levels, and the commits up to `7e6bb5f` change documents, run
 records and `runs/signoff.csv` only. The main line after them is listed
-under Main line below; its flow and sign-off figures come from r26, on
-`904d3d8`, and the trial of the last-violation round from `b99844e`.
+under Main line below; its flow and sign-off figures come from r27: the
+stages up to the GDS on `54f0ffc`, all later ones on `a346c97`.
 
 Closed:
 
+- The main line's closing databases of r27 (stages up to the GDS on
+  `54f0ffc`, the rest on `a346c97`): `SIGNOFF PASS` on both revisions
+  (29 passed), own checks, hand-off read-back and revision comparison,
+  `MAKE SIGNOFF PASSED` (`runs/r27_main_signoff.rst`). r26's misses are
+  mended: setup on the base (`3835bcd`, `a346c97`) and slew behind
+  `test_mode`'s port driver (`b99844e`).
 - Sign-off of release 1.2.1 (r24, release line `11605f3`): one `make
   signoff NUM_CORES=6 SIGNOFF_ARGS=--release` from a clean checkout, with
   the lock beside it, ended with `MAKE SIGNOFF PASSED` in 207 minutes:
@@ -212,16 +219,20 @@ Open:
   unstitched chains (signoff 1.6d, run r23,
   `runs/r23_early_tool_retry.txt`). The main line runs `--early` only on
   placed databases, with stitched chains.
-- `make signoff` on the main line fails (r26, on `904d3d8`). Misses of
-  its sign-off run: `electrical` on both revisions (input slew at the
-  buffers behind `test_mode`'s port driver: base 38 pins over, worst
-  1.477 ns; final 135 pins over, worst 2.146 ns; limit 1 ns, at slow) and
-  `slack` on the base (setup -0.113 ns at slow, one endpoint,
-  `u_lsu.memory_load` to `u_issue.pending[31]`). With `b99844e`'s
-  repair of the port driver's net, a trial of the last-violation round
-  on r26's databases passed `electrical` on both revisions and `slack` on
-  the final; the base still missed setup by 0.114 ns on the same
-  endpoint. No `make signoff` has run on `b99844e`.
+- No `make signoff` has run from a clean checkout of the main line's
+  sources: r27 ran its stages up to the GDS on `54f0ffc` and the rest on
+  `a346c97` (see Main line). Release 1.3 is
+  signed off once such a run ends with `MAKE SIGNOFF PASSED`; it would
+  take about five hours at 6 threads a revision (r27: 121 minutes to the
+  GDS, 183 from the repair round to the end).
+- The repair round's own view still reads setup better than the
+  extraction of its routed result (base of r27: +0.055 against -0.059
+  ns), since the nets that it changes are timed on their global route;
+  the last-violation rounds take what it leaves (one round on each
+  revision in r27).
+- Hold at fast on the base revision's closing database is +0.015 ns in
+  r27 (sign-off): it passes, with little room for skew that an
+  integration adds.
 - Why detailed route loses wires of nets on a non-default rule that are
   already routed is not established; the post-route rounds route those
   nets again from their guides (`904d3d8`).
@@ -237,9 +248,9 @@ Open:
   In 7 (base) and 10 (final) of the regions with gated and free registers
   their means differ by more than 0.05 ns (at most 0.080 ns). The SRAM
   branch root ladder has one step of 0.103 ns, over the plan's 0.1 ns.
-  On r26's closing databases the clock reports read a `clk` register
-  spread of 0.195 ns (base) and 0.242 ns (final) and an SRAM clock offset
-  of 0.759 and 0.780 ns at slow; those databases are not signed off.
+  On r27's closing databases the clock reports read a `clk` register
+  spread of 0.196 ns (base) and 0.247 ns (final) and an SRAM clock offset
+  of 0.760 and 0.781 ns at slow.
 
 Main line after release 1.2, towards release 1.3:
 
@@ -283,8 +294,8 @@ Main line after release 1.2, towards release 1.3:
   environment, it passed 5 of 5 in 11.7 minutes. On `777f165`, with no
   setting in the environment, it passed 5 of 5 in 15.8 minutes beside a
   `make signoff` run of the release line. On `2ac01fa`, on an otherwise
-  idle machine, it passed 5 of 5 in 21.8 minutes, and on `91c8aa3` in
-  19.9 minutes.
+  idle machine, it passed 5 of 5 in 21.8 minutes, on `91c8aa3` in
+  19.9 minutes, and on `a346c97` in 19.7 minutes beside r27's sign-off.
 - `536eeaf` puts release 1.3's `clk` tree and spare cells into the flow
   (plan, Clock tree structure and Spare cells; review rows R13-1 to
   R13-5), and the commits after it keep the top tree's wire rule through
@@ -322,9 +333,30 @@ Main line after release 1.2, towards release 1.3:
   extraction then found no open net after either round but the base's
   spare tie net, which the last-violation round routed again. The sign-off
   deck passed both revisions' last-violation databases, which became the
-  closing databases. Sign-off, own checks and revision comparison: see
-  Open and the run record. `runs/signoff.csv` holds r26's figures of
-  both revisions, the two levels that this line's `make signoff` builds.
+  closing databases. Their sign-off failed `electrical` on both revisions
+  (slew behind `test_mode`'s port driver, up to 1.477 and 2.146 ns) and
+  `slack` on the base (setup -0.113 ns); `b99844e` and r27 mend both.
+- r27 (`runs/r27_main_signoff.rst`) found the cause of r26's setup miss
+  on the base: the post-route rounds read the platform's stock wire model
+  (`setRC.tcl`) for the nets that the resizer changes, which on r27's
+  routed base read the long nets of the worst path at 47 to 65 % of the
+  extracted capacitance, where the flow's `flow/wire_rc.tcl` reads 93 to
+  108 % (`runs/r27_wire_model_check.tcl`). `3835bcd` has them read the
+  flow's. `a346c97` times each last-violation round's routed result with
+  the sign-off command (`parasitics`, `electrical`, `slack`) and runs
+  another round where one fails, and lets the sign-off run's own DRC
+  decide on the DRC markers in place of a separate DRC marker round. In
+  r27 the extraction of the repair round's result read setup -0.059 ns
+  on the base (r26: -0.122 ns); one last-violation round took it to
+  +0.045 ns at sign-off (r26: -0.113 ns), with `electrical` passing on
+  both revisions (`b99844e`'s repair of `test_mode`'s port driver net).
+  The closing databases then passed: `SIGNOFF PASS` on both revisions
+  (29 passed), setup +0.045 and +0.165 ns at slow, hold +0.015 and
+  +0.031 ns at fast, utilization 52.4 % and 54.6 %, power 58.760 and
+  59.811 mW, no sign-off DRC marker; own checks, hand-off read-back and
+  revision comparison passed, and `make signoff` ended with `MAKE
+  SIGNOFF PASSED`. `runs/signoff.csv` holds r27's figures of both
+  revisions.
 
 ## Tools
 
@@ -339,10 +371,16 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 - Flow stages of a revision (`melrose_base` or `melrose_final`): `make
   synth-REV`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `gds-`, then
   `eco-REV`, the post-route repair on the sign-off command's extraction
-  (variant `eco`), `eco-fix-REV`, the last-violation round on the
-  extraction of that result (variant `eco_fix`), and `drc-round-REV`, the
-  sign-off DRC of that database with the nets at its markers routed again
-  where it has any (variant `eco_drc`, the closing database).
+  (variant `eco`), and `eco-fix-REV`, the last-violation rounds on the
+  extraction of that result (variant `eco_fix`): after each round the
+  sign-off command's `parasitics`, `electrical` and `slack` checks judge
+  its routed result, and another round runs where one fails, up to
+  `ECO_FIX_ROUNDS` (3). `make closing-REV` runs these, copies `eco_fix`
+  as the closing database (variant `eco_drc`) and runs the sign-off
+  command, views, clock reports and own checks on it; where the sign-off
+  DRC has markers, `drc-fix-REV` routes the nets at them again and all of
+  these run again. `drc-round-REV` runs the sign-off DRC alone and the
+  same fix, for a level whose sign-off runs apart.
   `handoff-REV` (or `make handoff` for both) writes the hand-off views (GDS,
   LEF, Liberty, SPEF and the SDC of each mode at three corners, netlists with
   and without supplies, and a manifest) from it into `build/REV/handoff/`, and
@@ -350,12 +388,13 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   two revisions' outline, pins, macros and scan chains. Results land under
   `build/REV/`.
 - `make signoff` checks that 25 GB are free under the build folder, builds
-  both revisions side by side from synthesis through the three closing
+  both revisions side by side from synthesis through the closing
   rounds, then runs the sign-off command on each closing database, writes
   and reads back the hand-off views, reports the clock trees and runs the
   own checks, and compares the revisions. It ends with `MAKE SIGNOFF
-  PASSED` or `MAKE SIGNOFF FAILED`, and took 174 minutes in r18 on 6
-  threads a revision (228 in r13, and 333 in r20, where it also ran ECO 1).
+  PASSED` or `MAKE SIGNOFF FAILED`. At 6 threads a revision r27 took 121
+  minutes to the GDS and 183 from the repair round to the end; r18
+  (release 1.1) took 174 in all.
   `make integration-tables RUN=NAME` then writes the generated tables of
   `doc/integration.rst`.
 - `make compare-release` (`RELEASE_REF`, default `2d101ed`) builds that
