@@ -363,7 +363,19 @@ disk-check:
 	  echo "disk-check: $${free:-unknown} GB free under $(BUILD_DIR), make signoff needs $(SIGNOFF_MIN_FREE_GB) GB"; exit 1; \
 	fi; echo "disk-check: $$free GB free under $(BUILD_DIR)"
 
-signoff: disk-check
+# The closing stage runs both revisions' sign-off runs, hand-off views,
+# clock reports and own checks side by side, and their memory adds up. The
+# run checks first that SIGNOFF_MIN_MEM_GB (GiB) are available; the README
+# (Building) gives the measured peak.
+SIGNOFF_MIN_MEM_GB ?= 44
+.PHONY: mem-check
+mem-check:
+	@avail=$$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	if [ -z "$$avail" ] || [ "$$avail" -lt $(SIGNOFF_MIN_MEM_GB) ]; then \
+	  echo "mem-check: $${avail:-unknown} GiB of memory available, make signoff needs $(SIGNOFF_MIN_MEM_GB) GiB"; exit 1; \
+	fi; echo "mem-check: $$avail GiB of memory available"
+
+signoff: disk-check mem-check
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(addprefix closing-,$(REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \

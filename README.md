@@ -364,6 +364,9 @@ The project needs the sign-off command `signoff`, which is the project's
 sign-off (only `SIGNOFF PASS` is signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys (with read_slang), Verilator,
 Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+`make signoff` needs 25 GB of free disk under the build folder and 44 GiB
+of available memory, and checks both before it starts; it runs both
+revisions side by side at `NUM_CORES` (6) threads each.
 
 ## Use
 
@@ -387,7 +390,8 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
   `check-handoff-REV` reads them back. `make compare-revisions` compares the
   two revisions' outline, pins, macros and scan chains. Results land under
   `build/REV/`.
-- `make signoff` checks that 25 GB are free under the build folder, builds
+- `make signoff` checks that 25 GB are free under the build folder and
+  that 44 GiB of memory are available (`disk-check`, `mem-check`), builds
   both revisions side by side from synthesis through the closing
   rounds, then runs the sign-off command on each closing database, writes
   and reads back the hand-off views, reports the clock trees and runs the
