@@ -1,17 +1,41 @@
 Melrose-CPU release notes
 =========================
 
-Towards release 1.3
--------------------
+Release 1.3
+-----------
 
-Release 1.3 will be a new implementation of both revisions in release 1.2's
-floorplan, with a balanced ``clk`` tree and spare cells. It is not signed
-off yet: no ``make signoff`` has run from a clean checkout of its sources.
-The last layout of it, run r27 (``runs/r27_main_signoff.rst``; stages up to
-the GDS on ``54f0ffc``, the rest on ``a346c97``), ended with ``MAKE SIGNOFF PASSED``, ``SIGNOFF
-PASS`` on both revisions. Until
-release 1.3 is signed off, release 1.2.1, signed off by run r24, is the
-release to use.
+Release 1.3 is a new implementation of both revisions in release 1.2's
+floorplan, with a balanced ``clk`` tree and spare cells (plan, Clock tree
+structure and Spare cells). It is signed off by run r28
+(``runs/r28_main_signoff.rst``): one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of the main line's commit
+``84ad2b3``, with the lock beside it and an empty build folder, ended
+with ``MAKE SIGNOFF PASSED``::
+
+  SIGNOFF PASS melrose_base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS melrose_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  HAND-OFF CHECK PASSED      (both)
+  REVISION COMPARISON PASSED
+  MAKE SIGNOFF PASSED
+
+Figures, base then final (sign-off; layout check; clock reports):
+
+- setup at slow +0.045 and +0.165 ns; hold at fast +0.015 and +0.031 ns;
+- utilization 52.4 % (829,669 um2) and 54.6 % (864,315 um2), against 52
+  and 56 % +- 2;
+- power over the workload 58.760 and 59.811 mW; static IR drop at most
+  0.130 % and 0.129 % per rail;
+- ``clk`` register spread at slow 0.196 and 0.247 ns (5,162 and 5,217
+  registers), SRAM clock offset 0.760 and 0.781 ns;
+- 99 spare groups on each revision, every standard cell within 155.9 and
+  151.4 um of one;
+- DRC (the kit's main and extra rules), LVS and antenna clean; mutants 29
+  of 30 and 18 of 20; coverage 99.94 % and 99.95 % of lines.
+
+``make signoff`` needs 25 GB of free disk under the build folder and 44
+GiB of available memory, and checks both before it starts; r28 took
+320 minutes at 6 threads a revision and peaked at 32.45 GiB.
+Release 1.3 has not been judged with ``signoff run --release``.
 
 Its sources carry release 1.2.1's function. ECO 1's RTL, model and test
 patches are applied once to ``rtl/``, ``model/`` and ``tb/`` (``fc96a07``),
@@ -19,7 +43,63 @@ and ECO 2's RTL and model patches to ``rtl/`` and ``model/`` (``aa50974``).
 The testbench equals the locked one, which runs the tests of both ECOs.
 The ECO levels leave the main line (``18ff6a7``), and the ECOs' patches and
 stages stay in the tree outside its build (section Release 1.2.1). ``ID``
-keeps release 1.2's values.
+keeps release 1.2's values, so software cannot tell release 1.3 from 1.2.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The views that r28 wrote from the closing databases and read back
+(``HAND-OFF CHECK PASSED`` on both), from each revision's manifest (the
+manifest line without the checkout's folder). Their GDS and SPEF are
+dated by ``3835bcd``, the last commit of the design inputs. No second
+build has been compared with them.
+
+Base revision, ``melrose_base from build/melrose_base/results/ihp-sg13g2/melrose_base/eco_drc/6_final.odb, design inputs of 3835bcd, built at 84ad2b3``:
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             66881716  6bda47ff8d11f8ec26f7f16618177e900542727b82fb1390f5e318e98a9d7064
+melrose.lef             124793    ffcc2421f2032055e43ae992538298391abeb3c385b505fac19f4d9d727bbcb8
+melrose.v               5994865   e087fcc2cd405d662fe72121ed128382bed17fc4cae2e806f82dc84fde9ccb2b
+melrose_lvs.v           7471493   f61344173fd1a3f4d5f83a911fec8fb510fd7d82ca03cde7d311e769d22bc8ac
+melrose_slow.lib        262978    8f05e2dfa79c193eb7f578425e9d6645717a924185b660c8305eddf160608394
+melrose_slow.spef       57050802  daf7130d60d91f5f0df125be40d09b8b4a707da33dd9584ae034872d95d683e0
+melrose_func_slow.sdc   169114    157d219cc0014fbbf95255cc1181c98b674665393b2410e0231a9e2d1fae6541
+melrose_shift_slow.sdc  169853    3773d80c2507e4768784772bc7d89892150419738b5029a81591f3ecd443bfbd
+melrose_typ.lib         262985    d4490f2aa6e197eab03afe1cba54b7ec6de0e447d758138e3880ebd0dd4b140f
+melrose_typ.spef        57050799  94181d51e150d5f926570ff04e730a5dc5896b292214e0973aca710b77833f6c
+melrose_func_typ.sdc    162092    dcc7adb6a7b49f1616d097b5e08867593264a52e6521a3dc591494e41f4f4866
+melrose_shift_typ.sdc   162715    8326d803b2ba3f2c1a96126c0dc4bcd81dc9b91528c641f331f81ac501715521
+melrose_fast.lib        262987    a43219a116fc586647330b718b0ba45eb96a12f002d8759ef4ff3be7014031a1
+melrose_fast.spef       57050802  33d451a34dc85d1df040ca804374fec6e2e279383d5c9a2d2b86f4ad4d07a047
+melrose_func_fast.sdc   172892    359d191d6121fc0653146de5f11133948a47b02a96070c5cafa378dd835f6dd5
+melrose_shift_fast.sdc  173551    33e49dc3f3b7c352b45d8013cb7e794c7207e3e28e6cb1db9a4e3acaa594fcb8
+======================  ========  ================================================================
+
+Final revision, ``melrose_final from build/melrose_final/results/ihp-sg13g2/melrose_final/eco_drc/6_final.odb, design inputs of 3835bcd, built at 84ad2b3``:
+
+======================  ========  ================================================================
+file                    bytes     sha256
+======================  ========  ================================================================
+melrose.gds             69129802  19fa11146ed087af46012b4794990765c8a3b0d44e9dce8199b98f634d29e1ed
+melrose.lef             124546    3f0c33849b9cdfb2775731c30e8769635d5083c255148968582c756aab83c180
+melrose.v               6315263   e829dd3b4d9dd11fca778bb4199674f09f80d1c34fd6b1212f8766995ee41956
+melrose_lvs.v           7883031   b2857245775e513611edf14aa5a3c3e802f2263b11367725e2c3a6e3f92c6a37
+melrose_slow.lib        262982    a8b3fe959ff8996aa352da2c3a3c36e8c2c1d37a8006ce11ab24af2f6b62945b
+melrose_slow.spef       60011297  61f3805a3f0e20237cd22348959220d248cae948241c2aec575c49647628b80d
+melrose_func_slow.sdc   173122    8d961045f081547498768d86b507887eff2886152f21c2722e978e4bc745624e
+melrose_shift_slow.sdc  173809    c6fed60670e3452b426f5a9dd11a25ef6623c86ad1e7c53eff527fe87000fa33
+melrose_typ.lib         262983    fd734ed3a5a44bf292512c26ff58e521da49745a3b87f5bd4f4744139cba79c2
+melrose_typ.spef        60011294  d00d8ab6e9b0836b59a1da47bedf49d098daa5537b137ee89eba006f6ecc64ed
+melrose_func_typ.sdc    167824    a02f88915b8742403e1dda8fe0077ab27be1a4f3509725c097dd11b53b97cf3f
+melrose_shift_typ.sdc   168477    607ad297e882081508d27c130e5ac181e80883eefd61cad0d25e22919fc40125
+melrose_fast.lib        262987    6a30ac972f74cfeea07e726a09d86272283af9f663245d79bef2c3d5bf9901c4
+melrose_fast.spef       60011297  7e965f89fe1f5086f78562b7c35aff75bdb2c6fbb91117cd4e2119e5cde2a9c8
+melrose_func_fast.sdc   163024    a0c76b276155ed0cabc99ef072d49386e02c24c64793e3ab542a3fdfdb478344
+melrose_shift_fast.sdc  163661    27c8ffe5e866d1ddd9a70a95a9daa9cb987a3de14d28bcce667a542a5e4569b0
+======================  ========  ================================================================
+
 
 Release 1.2.1
 -------------
@@ -159,7 +239,7 @@ with that generator on a fixed sequence (review row DR-39 against DR-8).
 
 The patches, the stage script, the ECO levels and their make targets are
 in commit ``cd978a1``. The main line has merged ECO 1 into its sources
-instead (see Towards release 1.3).
+instead (see Release 1.3).
 
 Run r20 (``runs/r20_release_1.2.rst``), ``make signoff NUM_CORES=6
 SIGNOFF_ARGS=--record`` from a clean checkout of ``cd978a1`` with the lock

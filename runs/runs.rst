@@ -875,3 +875,27 @@ that the run did not reach.
      - -
      - 864,315 um2, 54.6 %
      - ``r27_main_signoff.rst``
+   * - r28
+     - base
+     - 84ad2b3
+     - main line's ``make signoff`` from a clean checkout, in one command, with the memory check (46 GiB available, 44 needed); repair round's result at -0.059 on the extraction, one last-violation round(s) (parasitics, electrical, slack passed); DRC clean at sign-off; SIGNOFF PASS (29 passed), own checks, hand-off read-back, revision comparison, MAKE SIGNOFF PASSED in 320 minutes; run peak 32.45 GiB
+     - +0.045
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - -
+     - 829,669 um2, 52.4 %
+     - ``r28_main_signoff.rst``
+   * - r28
+     - final
+     - 84ad2b3
+     - as the base; one last-violation round(s); SIGNOFF PASS (29 passed)
+     - +0.165
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - -
+     - 864,315 um2, 54.6 %
+     - ``r28_main_signoff.rst``
